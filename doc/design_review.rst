@@ -198,7 +198,8 @@ come from the review of the clock lanes proposed in run
        only the root (5% of the data path and of two insertions of about
        520 ps, about 90 ps), some 90 ps remain for the lane mismatch. The
        partition is closed again to these figures.
-     - not yet built
+     - the partition's functional SDC and sign-off port budgets (Table 18
+       of the specification), and the flat timing run
    * - 17 Top registers later than the partitions
      - The top holds its registers back until they are no earlier than those
        of P3 and P4, which leaves them up to one ``BUFx12`` stage (57 ps)
@@ -215,7 +216,9 @@ come from the review of the clock lanes proposed in run
        Table 18, to the input maximum and output minimum when the partitions
        are early and to the input minimum and output maximum when they are
        late.
-     - not yet built
+     - the top's clock-tree stage, whose report gives each partition's
+       register offset from the top's registers, and the slice rows of
+       Table 18 of the specification
    * - 18 Forwarded clock left in place
      - The proposal adds six ports and keeps ``core_clk_fwd`` and
        ``l2pc_clock_buf``, which then drive nothing in any copy. The first
@@ -225,7 +228,8 @@ come from the review of the clock lanes proposed in run
      - ``core_clk_fwd`` and ``l2pc_clock_buf`` are removed and the first
        clock lane takes that pin position, so the change costs five ports a
        partition.
-     - not yet built
+     - the floorplan check's ``lane_heights`` item, which holds each clock
+       lane's output at the height of the next partition's input
 
 The bench runs are those of the top-level testbench, named by their test
 argument. The message model and the pipeline model are the two Murphi

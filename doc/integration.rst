@@ -86,38 +86,34 @@ x = 575.052 um and 582.348 um, and neither is divided inside the block.
 ``fab_clk`` is asynchronous to ``core_clk`` and clocks only the AHB-Lite slave
 and its side of the crossing.
 
-The top's tree drives the top's registers and, from its root through one
-``BUFx12`` each, the clock pins of u_part3 and u_part4. The top's own register
-tree is held back by a chain of five ``BUFx12`` stages so that its registers
-are clocked with those of the two inner partitions. Each partition passes its
-clock through one buffer to ``core_clk_fwd`` on its outer edge, which clocks
-the next partition outward. The chain lies inside the strip and needs
-nothing from the chip, but it shifts the registers of each partition in time
-against the top's. Table 3 gives the mean register clock arrival of each
-level and its offset from the top, measured by the flat timing run on the
-routed partition of run ``part_route_s6`` and the routed top of run
-``top_route_s6``, at both corners. The east partitions lie within 1.2 ps of
-their west twins.
+The top drives the clock of every partition from the root of its tree. On
+each side it drives the clock pin of u_part3 (u_part4) and that partition's
+three clock lanes, each through its own buffer beside the pin. The lanes are
+buffered wires across each partition and carry the clock outward to u_part2,
+u_part1 and u_part0 (u_part5, u_part6 and u_part7), as described in the
+specification, section 7. Each of the eight drivers is delayed by a chain of
+buffers so that all eight partition clock pins see the same arrival at the
+slow corner, within 10 ps. The top's own register tree is held back by a
+chain of buffers until the mean clock arrival at its registers equals that of
+the partitions' registers at the slow corner, within 15 ps. The chains lie
+inside the strip and need nothing from the chip.
 
-.. table:: Table 3. Register clock arrival and offset from the top (ps)
+Table 3 gives the offsets of each partition's registers from the top's that
+the design allows, with the mismatch of the clock lanes included. Measured
+offsets will be given from the next routed run.
 
-   ==============  ============  ============  ============  ============
-   Level           Arrival, SS   Offset, SS    Arrival, FF   Offset, FF
-   ==============  ============  ============  ============  ============
-   top             343.8         0             206.4         0
-   P3, P4          353.7         9.8           220.5         14.1
-   P2, P5          454.3         110.5         297.4         91.0
-   P1, P6          548.3         204.5         370.1         163.7
-   P0, P7          642.1         298.3         442.5         236.1
-   ==============  ============  ============  ============  ============
+.. table:: Table 3. Register clock offset of a partition from the top (ps)
+
+   ========  ==============  ============
+   Corner    Earliest        Latest
+   ========  ==============  ============
+   SS        -15             +15
+   FF        -15             +40
+   ========  ==============  ============
 
 The partition's own tree is 277.9 ps at the slow corner and 165.9 ps at the
-fast one behind a ``BUFx4`` driver. Each hop outward adds about 94 ps at the
-slow corner and 73 ps at the fast one, because the forwarded clock's wire
-across the partition is routed on M5 and M6 (135 and 110 ps in the layouts
-of commit 2da3967). The top's registers sit 10 ps before those of P3 and P4
-at the slow corner and 14 ps at the fast one. The ``fab_clk`` registers are
-clocked at 65.4 ps (slow) and 38.8 ps (fast).
+fast one behind a ``BUFx4`` driver. The ``fab_clk`` registers are clocked at
+65.4 ps (slow) and 38.8 ps (fast).
 
 4 Slice interface
 =================
@@ -133,19 +129,11 @@ clocked from the same ``core_clk`` as the block's clock port and balanced to
 the top's registers, not to those of their own partition.
 
 The ``slcN_*`` ports wire straight into partition N with no buffer, so each
-slice pin is timed inside the partition whose registers are offset as in
-Table 3. For setup, the later clock of an outer partition gives the slice's
-outputs more time and leaves less for its inputs, and the block's sign-off
-counts both against the 330 ps. For hold, the block's budget assumes that a
-slice output may change right at the clock edge of the top's registers, which
-the outer partitions, clocked later, cannot take. The partition holds its
-slice inputs for 0 ps rather than the -270 ps (slow) and -150 ps (fast) of
-Table 18 of the specification, because about 200 inputs of each copy have no
-window with the forwarded clock. Until the clock distribution is changed, a
-slice must hold its outputs to the block for the shortfall that the hand-off's
-hold reports give at each ``slcN`` input, up to 176.1 ps at the slow corner
-and 168.5 ps at the fast one on P0 and P7 in the block's sign-off
-(section 13).
+slice pin is timed inside partition N, whose registers are clocked within the
+offsets of Table 3 of the top's. The partition's own budgets carry these
+offsets (specification, Table 18). A slice can therefore count the budgets
+of Table 8 from the top's registers at every ``slcN`` port, and its outputs
+may change right at the clock edge of the top's registers.
 
 4.2 Protocol
 ------------
@@ -447,8 +435,6 @@ clean at both levels, and the static IR drop is within its limits.
                                         300 slice inputs of P0 to P2 and P5 to P7
    Top slew                             55 pins over 320 ps at SS, up to 563 ps on the
                                         top's inverters into the down links of P3 and P4
-   Partition slice input hold           0 ps against the -270 ps (SS) and -150 ps (FF) of
-                                        Table 18 of the specification
    Port buffers                         1,464 ``slcN_*`` ports wired to partition pins whose
                                         only load or driver is a buffer, which sign-off does
                                         not see through the partition
@@ -460,3 +446,8 @@ clean at both levels, and the static IR drop is within its limits.
    Levels                               the top stays open until the partition's own
                                         sign-off passes
    ===================================  ==========================================================
+
+In these layouts each partition still passed its clock through one buffer to
+the next partition outward, which clocked P0 and P7 about 300 ps after the
+top. The slice port figures of Table 10 come from that offset, and the clock
+lanes of section 3 replace the forwarded clock.

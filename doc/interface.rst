@@ -179,17 +179,26 @@ Table 7 lists the test ports. Chains 4N to 4N+3 belong to partition N, chains
 3.1 Clock and slice
 -------------------
 
-Table 8 lists the partition's own clock ports. Its slice interface is Table 2
+Table 8 lists the partition's clock ports. Its slice interface is Table 2
 without the slice number.
 
 .. table:: Table 8. Partition clocks
 
-   ==================  ====  =====  ========================================================
-   Name                Dir   Width  Meaning
-   ==================  ====  =====  ========================================================
-   ``core_clk``        in    1      core clock, on the inner edge
-   ``core_clk_fwd``    out   1      ``core_clk`` through one buffer, on the outer edge
-   ==================  ====  =====  ========================================================
+   ====================  ====  =====  ======================================================
+   Name                  Dir   Width  Meaning
+   ====================  ====  =====  ======================================================
+   ``core_clk``          in    1      core clock of the partition, on the inner edge
+   ``thru_clk_in``       in    3      clock lanes, bit k the clock of the partition k+1
+                                      places farther out, on the inner edge
+   ``thru_clk_out``      out   3      ``thru_clk_in`` through two buffers, on the outer
+                                      edge, bit k to the next partition's ``core_clk``
+                                      (k = 0) or ``thru_clk_in[k-1]``
+   ====================  ====  =====  ======================================================
+
+No register of the partition is clocked from a clock lane. ``thru_clk_in[2]``
+of P0 to P2 and P5 to P7 carries no clock and is tied low by the top. The
+lanes pass that level outward, and ``thru_clk_out`` of P0 and P7 is left
+unconnected.
 
 3.2 Own link down
 -----------------

@@ -204,7 +204,7 @@ writes one way. Table 6 lists the units, one module per file.
                                                clear
    ``l2pc_bucket_hash``                        bucket fold, shared with the top
    ``l2pc_clock_gate``, ``l2pc_sync``          wrappers of the ICG cell and of a synchronizer
-   ``l2pc_clock_buf``                          buffer of the forwarded clock
+   ``l2pc_clock_buf``                          clock buffer at each end of a clock lane
    ==========================================  ====================================================
 
 4.2 Tag pipeline
@@ -495,13 +495,14 @@ FIFO at edge 9, and ``crvalid`` and ``crresp`` are driven from its registered
 head, so ``crvalid`` rises after edge 9 and is first sampled at edge 10.
 
 The FIFO is not fall-through because of the output budget. The response of P0
-or P7 leaves the lane 2 register of P2 or P5, which is clocked 155 ps after the
-top's registers (Table 14). With 60 ps of clock to output and about 210 ps of
-wire across P3 or P4 (Table 16), it reaches the top region about 425 ps after
-the top's clock. The 470 ps external delay of the snoop ports leaves
-938 - 470 - 30 = 438 ps from the top's clock to the pin, so a fall-through
-FIFO would leave about 13 ps for the FIFO select, the output buffer, the wire
-to the south edge and OCV. The register costs the one cycle of margin that the
+or P7 leaves the lane 2 register of P2 or P5, which may be clocked up to the
+clock lane mismatch (90 ps) after the top's registers (Table 14). With 60 ps
+of clock to output and about 210 ps of wire across P3 or P4 (Table 16), it
+reaches the top region about 360 ps after the top's clock. The 470 ps external
+delay of the snoop ports leaves 938 - 470 - 30 = 438 ps from the top's clock
+to the pin, so a fall-through FIFO would leave about 78 ps for the FIFO
+select, the output buffer, the wire to the south edge and OCV, less than the
+OCV budget of a hop alone. The register costs the one cycle of margin that the
 bound allowed.
 
 A port counts the responses that it owes from the AC handshake to the CR
@@ -679,7 +680,9 @@ estimate at about 42% density.
 
 Table 12 gives the pin sides of the partition. The slice interface pins are
 centred below their slice. Link and lane pins on the outer edge lie above the
-macro row, because the macros are flush with that edge.
+macro row, because the macros are flush with that edge. The clock pins are
+on M6 on the heights shared by both edges, after those of lane 0, with a free
+M6 track slot between two clock pins.
 
 .. table:: Table 12. Partition pin sides
 
@@ -687,15 +690,16 @@ macro row, because the macros are flush with that edge.
    Edge            Layers    Pins    Contents
    ==============  ========  ======  =====================================================
    North           M5        184     slice interface, centred below the slice
-   Inner           M4, M6    613     own link (121 down, 32 up), ``thru_dn_in`` (363),
-                                     ``thru_up_out`` (96), ``core_clk``
-   Outer           M4, M6    460     ``thru_dn_out`` (363), ``thru_up_in`` (96),
-                                     ``core_clk_fwd``
+   Inner           M4, M6    616     own link (121 down, 32 up), ``thru_dn_in`` (363),
+                                     ``thru_up_out`` (96), ``core_clk``,
+                                     ``thru_clk_in`` (3)
+   Outer           M4, M6    462     ``thru_dn_out`` (363), ``thru_up_in`` (96),
+                                     ``thru_clk_out`` (3)
    South           none      0       no pins
    ==============  ========  ======  =====================================================
 
-The inner edge has 2,070 M4 tracks and 1,550 M6 tracks, so the 613 pins use one
-track in about six. The outer edge above the macros is 57 um high and its 460
+The inner edge has 2,070 M4 tracks and 1,550 M6 tracks, so the 616 pins use one
+track in about six. The outer edge above the macros is 57 um high and its 462
 pins use about one track in four. In the top region the port registers line
 the south edge, the tracker and binding table sit in the middle, and the link
 registers face P3 and P4. All 512 south ports (request, snoop, power
@@ -734,57 +738,72 @@ as buffered wires, because the lane registers are scan flip-flops themselves
 and would break the chains of the outer partitions in shift mode. These fields
 are timed in shift mode at 100 MHz.
 
+Each partition also carries three clock lanes, from ``thru_clk_in[2:0]`` on
+its inner edge to ``thru_clk_out[2:0]`` on its outer edge. A clock lane is a
+wire with an ``l2pc_clock_buf`` (``BUFx12f``) at each end and no register,
+and it steps outward like the data lanes. On the inner edge ``core_clk`` takes
+clock slot 0 and ``thru_clk_in[k]`` slot k+1. On the outer edge
+``thru_clk_out[k]`` takes slot k, which is the height of the next partition's
+``core_clk`` (k = 0) or ``thru_clk_in[k-1]``. The lane buffers are fixed
+beside their pins before placement. After global routing each lane's wire is
+routed again alone on M5 and M6, because among the other clock nets the global
+router gave such a wire detours down to M2 (run ``l2pc_clock_hops``). Lane
+inputs that carry nothing, data or clock, are tied low by the top in the
+channels (for example ``thru_clk_in[2]`` of P0, P1 and P2).
+
 7 Clocking
 ==========
 
-``core_clk`` enters at the south edge of the top region. The tree of the top
-clocks its registers and the ``core_clk`` pins of P3 and P4, balanced to the
-same arrival. Each partition buffers its clock through ``l2pc_clock_buf`` to
-``core_clk_fwd`` on its outer edge, which clocks the next partition outward.
-The macro clock pins hang on the register tree of the partition. ``fab_clk``
-clocks only the AHB-Lite slave and its side of the crossing.
+``core_clk`` enters at the south edge of the top region. From the root of its
+tree the top drives four clocks toward each side: the ``core_clk`` pin of P3
+(P4) and the three ``thru_clk_in`` pins of the same partition, each through a
+buffer placed beside the pin. The clock lanes of section 6.4 carry three of
+these outward. P2 (P5) is clocked through lane 0 of P3 (P4), P1 through lane 1
+of P3 and lane 0 of P2, and P0 through lane 2 of P3, lane 1 of P2 and lane 0
+of P1. Each of the eight drivers is delayed by a chain of buffers, the longest
+on the pin of P3 and the shortest on the lane to P0, so that all eight
+partition clock pins see the same arrival at the slow corner.
 
-Clock gates are instances of ``l2pc_clock_gate`` around ``ICGx1_ASAP7_75t_L``
-with the test enable on ``scan_en``. Table 14 gives the skew budget at the slow
-corner.
+The top's own register tree is held back by a chain of buffers until the mean
+clock arrival at its registers equals that of the partitions' registers at the
+slow corner. A smaller last stage trims the chain. All nine sets of registers
+are then clocked together, and the skew of a link hop or a slice path is the
+mismatch of the clock lanes and of the trim.
+
+The macro clock pins hang on the register tree of the partition. ``fab_clk``
+clocks only the AHB-Lite slave and its side of the crossing. Clock gates are
+instances of ``l2pc_clock_gate`` around ``ICGx1_ASAP7_75t_L`` with the test
+enable on ``scan_en``.
+
+Table 14 gives the skew budget, at the slow corner unless a row names the
+fast one.
 
 .. table:: Table 14. Clock skew budget
 
-   ==================================================  ============
-   Item                                                Budget
-   ==================================================  ============
-   Forward delay, ``core_clk`` to ``core_clk_fwd``     70 ps
-   Partition tree, clock pin to registers              85 ps
-   Top registers against the P3 and P4 clock pins      balanced
-   Port registers of one level against their mean      30 ps
-   Offset of P3, P4 registers from the top             85 ps
-   Offset of P2, P5 registers from the top             155 ps
-   Offset of P1, P6 registers from the top             225 ps
-   Offset of P0, P7 registers from the top             295 ps
-   Largest offset across one link hop                  155 ps
-   ==================================================  ============
+   ====================================================  ==========================
+   Item                                                  Budget
+   ====================================================  ==========================
+   Partition tree, clock pin to registers                85 ps
+   Partition clock pins against each other               10 ps
+   Top registers against the partitions' register mean   15 ps
+   Partition registers against the top's, fast corner    15 ps early, 40 ps late,
+                                                         lane mismatch included
+   Port registers of one level against their mean        30 ps
+   Clock lane mismatch, largest offset across one hop    90 ps
+   ====================================================  ==========================
 
-The offset of P0 from the top, about 300 ps, is why the lanes are registered.
-Without lane 2, the hop from P0 to the top would need about 975 to 1,005 ps
-of the 938 ps period. With it, a hop between partitions sees at most two
-forwards (140 ps) and the hop from P2 to the top sees one forward and one
-partition tree (155 ps).
+The registered lanes of section 6.4 keep every link at one latency, and no
+single-cycle path crosses more than one and a half partitions.
 
-The tree as built differs from Table 14 in two ways. The partition's tree is
-longer than planned: its registers sit 242 ps behind the clock pin at the
-slow corner when the pin is driven ideally, and 280 ps (165 ps at the fast
-corner) behind a ``BUFx4`` driver, and its forward delay is 64 to 106 ps.
-Each ``BUFx12`` stage costs 25 to 45 ps at the slow corner, and 4,200
-registers over the partition take a root, two levels and a leaf, with the
-clock gates and the builder's balancing buffers on top (run
-``l2pc_part_clock_tree``). The top therefore drives the clock pins of P3 and
-P4 from the root, one ``BUFx12`` each, and holds its own register tree back
-by a chain of ``BUFx12`` until its registers are clocked no earlier than
-those of P3 and P4. The chain is sized from the latency that the
-partition's views carry (five stages at the slow corner in this revision).
-The offsets of the outer partitions from the top are then about one, two
-and three forward delays, as planned, while the top's own ports carry more
-OCV on the longer tree.
+The partition's tree as built is longer than planned. Its registers sit 242 ps
+behind the clock pin at the slow corner when the pin is driven ideally, and
+280 ps (165 ps at the fast corner) behind a ``BUFx4`` driver. Each ``BUFx12``
+stage costs 25 to 45 ps at the slow corner, and 4,200 registers over the
+partition take a root, two levels and a leaf, with the clock gates and the
+builder's balancing buffers on top (run ``l2pc_part_clock_tree``). The top's
+chains are sized from the latency that the partition's views carry, so the
+longer tree delays every level alike. It does lengthen the clock paths that
+the two ends of a hop do not share, and with them the OCV of Table 16.
 
 8 Power
 =======
@@ -856,8 +875,9 @@ for setup and 8 ps for hold.
 -------------------
 
 Table 16 gives the two worst hops at the slow corner. Hop A runs from the up
-register of P0 across P1 to the lane 2 register of P2. Hop B runs from that
-register across P3 to the top's link register.
+register of P0 across P1 to the lane 2 register of P2. The down hop from that
+register to P0 has the same parts. Hop B runs from the lane 2 register of P2
+across P3 to the top's link register.
 
 .. table:: Table 16. Link hop budget (ps)
 
@@ -867,29 +887,32 @@ register across P3 to the top's link register.
    Clock to output and output buffer                 60      60
    Wire and repeaters                                190     210
    Register input and setup                          30      30
-   Launch clock later than capture clock             140     155
-   5% OCV on data and unshared clock paths           40      40
+   Clock lane mismatch                               90      90
+   5% OCV on data and unshared clock paths           90      90
    Uncertainty                                       30      30
-   Total                                             490     525
-   Slack of 938                                      448     413
+   Total                                             490     510
+   Slack of 938                                      448     428
    ================================================  ======  ======
 
 The rows are derived as follows.
 
-* The wire of hop A is the 127 um lane of P1, half of P2 (63 um) and two
-  5 um channel hops, about 200 um of buffered M4 or M6 at about 0.95 ps/um.
-  That of hop B is half of P2, the 127 um lane of P3, two channels and about
-  20 um in the top, about 220 um.
-* In hop A the launch clock passes two forwards more than the capture clock
-  (2 x 70 ps). In hop B the launch registers of P2 sit one forward and one
-  partition tree after the top's registers (70 + 85 ps).
-* OCV in hop A is 5% of the 280 ps data path (14 ps) and of the 310 ps of clock
-  path that the two ends do not share (16 ps), about 30 ps, budgeted at 40 ps.
-  Hop B comes to about 25 ps and has the same budget.
+* The wire of hop A is the 127 um lane of P1 (119 ps), half of P2 (63 um,
+  59 ps) and two 5 um channel hops (12 ps), about 200 um of buffered M4 or M6
+  at about 0.95 ps/um. That of hop B is half of P2, the 127 um lane of P3, two
+  channels and about 20 um in the top, about 220 um.
+* Both ends of a hop are clocked from the top's root through chains and lanes
+  balanced to one arrival (section 7), so the skew between them is the
+  mismatch of the clock lanes, in either direction. Hop B ends at the top's
+  registers, which sit at the partitions' mean, and has the same budget.
+* The clock paths of the two ends share only the top's root, and each is
+  about 520 ps long. OCV in hop A is 5% of the two insertions (52 ps) and of
+  the 280 ps data path (14 ps), about 66 ps, budgeted at 90 ps. Hop B comes to
+  about 67 ps and has the same budget.
 
-Down-direction hops have the clock offset in their favour for setup and
-against them for hold at the fast corner. The flow repairs hold at the lane 2
-and link input registers.
+At the fast corner neighbouring partitions may be clocked within the lane
+mismatch of each other in either direction. The flow repairs hold at the
+launching end of each hop, where the registered outputs carry the mismatch
+(section 9.4).
 
 9.3 Port budgets of the top
 ---------------------------
@@ -919,73 +942,65 @@ mode is defined.
 ---------------------------------
 
 The partition's budgets are derived from Table 17 and Table 16 and are counted
-from the mean clock arrival at the partition's registers. The same figures
-stand in the partition's functional SDC and in its sign-off configuration.
-Table 18 gives them.
+from the mean clock arrival at the partition's registers. Table 18 gives them.
+The partition's functional SDC carries them as given. The sign-off
+configuration carries every row but those of the lanes, and holds every data
+lane port to one bound of 0 to 187.6 ps instead, because a lane mixes
+registered bits, feed-throughs and scan fields.
 
 .. table:: Table 18. Port budgets of the partition (ps)
 
-   ================================================  =========  =====================  ==========  ==========
-   Port group                                        Input max  Input min              Output max  Output min
-   ================================================  =========  =====================  ==========  ==========
-   Slice interface (``slc_*``)                       330        -270 slow, -150 fast   625         0
-   Down link and down lane 2, to a register          530        -40                    none        none
-   Up lane 2, to a register                          670        0                      none        none
-   Up link, from a register                          none       none                   748         0
-   Lane 2 outputs, from a register                   none       none                   590         0 up, -40 down
-   Feed-through lanes 1 and 3                        256        0 up, -40 down         334         0 up, -40 down
-   Scan and test ports in func mode                  187.6      0                      187.6       0
-   Every port in shift mode                          2,000      0                      2,000       0
-   ================================================  =========  =====================  ==========  ==========
+   =================================================  =========  =========  ================  ==========
+   Port group                                         Input max  Input min  Output max        Output min
+   =================================================  =========  =========  ================  ==========
+   Slice interface (``slc_*``)                        345        -40        345               -15
+   Down link (``dn_*``, ``core_rst``), lane 2 inputs  670        0          none              none
+   Up link (``up_*``), from a register                none       none       748               -40
+   Lane 2 outputs, from a register                    none       none       590 up, 748 down  -40
+   Feed-through lanes 1 and 3                         256        0          334               0
+   Scan and test ports in func mode                   187.6      0          187.6             0
+   Every port in shift mode                           2,000      0          2,000             0
+   Clock lanes (``thru_clk_*``)                       none       none       none              none
+   =================================================  =========  =========  ================  ==========
 
-The figures follow from these steps.
+The clock lane ports carry clocks and have no budget. The figures follow from
+these steps.
 
-* Slice interface. The 330 ps of Table 17 count from the top's registers,
-  which are clocked with those of P3 and P4 (section 7). Each partition
-  further out is clocked one forward later, so the registers of P0 and P7 sit
-  three forwards after the top's. An input is worst in P3 and P4 for setup
-  (330 ps) and in P0 and P7 for hold. An output leaves 330 ps plus the largest
-  offset, 625 ps.
-* Slice hold. The slice input minimum of the table was derived when a forward
-  cost about 85 ps at the slow corner and 65 ps at the fast one. That forward
-  put the registers of P0 and P7 270 ps after the top's at the slow corner,
-  and the fast figure of 150 ps was taken as about half of that.
-* Measured forward. On the layouts of commit 2da3967 each forward puts 135 ps
-  between the registers of neighbouring partitions at the slow corner and
-  110 ps at the fast one. From P3 to P2 the step is 146 and 117 ps, because
-  the slow clock edge at the pin of P2 lengthens its tree (run
-  ``l2pc_clock_hops``). The registers of P2, P1 and P0 sit 156, 291 and 426 ps
-  after the top's at the slow corner, and 132, 242 and 351 ps after them at
-  the fast one. About 85 ps of each forward, at either corner, is the wire
-  from the forward buffer across the partition, which in these layouts is
-  178 um long and partly below M6.
-* Outer partitions. The measured forward is larger than the one the table was
-  derived from. The slice hold figures of the table still cover P2 to P5, but
-  the offsets of P1 and P6 exceed them by 21 ps at the slow corner and 92 ps
-  at the fast one, and those of P0 and P7 by 156 and 201 ps. The budgets of
-  the table are kept as derived. At these budgets no window exists for about
-  200 slice inputs of each copy, and the rest cost about 6,900 delay cells a
-  copy (run ``l2pc_part_slice_window``), so the larger offsets cannot be met
-  inside the partition either. The partition's SDC therefore holds the slice
-  inputs for 0 ps and the sign-off configuration keeps the figures of this
-  table. The gap stays open until the forward is shortened or the clock
-  distribution changes (section 7). A straight M6 route of the forward wire,
-  as on the previous layouts, would bring a forward back to about 85 and
-  65 ps, and a buffer at the receiving clock pin that feeds the tree would
-  take it to about 60 and 45 ps (run ``l2pc_clock_hops``).
-* Link. The worst hop runs from P0 up to the lane 2 register of P2 (Table 16).
-  Clock to output, the 127 um lane of P1, half of P2 and setup take 60, 119
-  and 89 ps; the 448 ps of slack are shared over these three segments in
-  proportion, which gives 160 ps from a launch register to its pin, 318 ps
-  through a lane and 238 ps from a pin to a capture register. The channels,
-  the skew between the two ends and OCV stay outside. A down hop runs with the
-  forwarded clock, whose capture register is clocked later than its launch
-  register, so its setup budget takes no skew term and its hold budget takes
-  one forward (-40 ps at the fast corner). The measured forward, 110 ps at the
-  fast corner, is larger than this allowance. The hold misses between
-  partitions in the flat timing run at the fast corner (-22.5 ps worst) lie
-  on down hops across one partition (P2 to P0, P3 to P1 and their mirrors),
-  whose capture registers are clocked two forwards after the launch.
+* Slice interface. The 330 ps of Table 17 count from the top's registers.
+  These are clocked at the mean of the partitions' registers within 15 ps at
+  the slow corner. At the fast corner a partition's registers are clocked no
+  more than 15 ps before or 40 ps after the top's, lane mismatch included
+  (Table 14). A partition clocked early (15 ps) has that much less time for
+  its inputs (345 ps) and must hold its outputs as long (-15 ps). A partition clocked
+  late (15 ps slow, 40 ps fast) holds its inputs as long (-40 ps) and has that
+  much less time for its outputs (345 ps). Under the forwarded clock the
+  output maximum was 625 ps, the 330 ps of Table 17 plus the planned offset
+  of P0 and P7 (295 ps).
+* Forwarded clock. Each partition used to pass its clock through one buffer
+  to the next partition outward, which put the registers of P0 and P7 about
+  300 to 430 ps after the top's. At that offset no hold window existed for
+  about 200 slice inputs of each copy, and the rest cost about 6,900 delay
+  cells a copy (run ``l2pc_part_slice_window``). The clock lanes of section 7
+  replaced the forwarded clock for that reason.
+* Link. The worst hop runs from P0 up to the lane 2 register of P2, or down
+  from it to P0 (Table 16). Clock to output, the lane of P1, and half of P2
+  with setup take 60, 119 and 89 ps. The 448 ps of slack are shared over
+  these three segments in proportion (a factor of 2.67), which gives 160 ps
+  from a launch register to its pin, 318 ps through a lane and 238 ps from a
+  pin to a capture register. The channels, the lane mismatch and OCV stay
+  outside. A registered input has 160 + 12 + 318 + 90 + 90 = 670 ps, a
+  registered output 12 + 318 + 238 + 90 + 90 = 748 ps, a feed-through input
+  160 + 6 + 90 = 256 ps and a feed-through output 6 + 238 + 90 = 334 ps. The
+  down lane 2 output has 938 - 30 - 160 = 748 ps. The up lane 2 output keeps
+  the 318 ps of a lane (938 - 30 - 318 = 590 ps), because its hop crosses only
+  P3 or P4 and ends at the top's registers.
+* Link hold. At the fast corner neighbouring partitions are clocked within
+  the lane mismatch of each other, either way. The launching partition covers
+  it: a registered link output changes no sooner than 40 ps after its clock
+  (output minimum -40 ps), so a registered input and a feed-through on the
+  way have a minimum of 0 ps. A minimum of -40 ps at the inputs instead took
+  seven hold buffers on a down link input, about 200 ps of the 238 ps that
+  the input has at the slow corner.
 * Scan. In func mode the scan and test ports have 20% of the period (Table
   17). In shift mode every timed port has 20% of the 10 ns period, which
   covers a chain of P0 that crosses three lanes and four channels.

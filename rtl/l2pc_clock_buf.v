@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// l2pc_clock_buf.v : clock buffer for the forwarded partition clock
+// l2pc_clock_buf.v : clock buffer at each end of a partition's clock lanes
 // ---------------------------------------------------------------------------
 module l2pc_clock_buf (
     input  wire clk_in,

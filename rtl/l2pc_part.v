@@ -5,7 +5,10 @@ module l2pc_part #(
     parameter WB_QUEUE_DEPTH = 24
 ) (
     input  wire         core_clk,
-    output wire         core_clk_fwd,
+
+    // clock lanes: lane k carries the clock of the partition k+1 farther out
+    input  wire [2:0]   thru_clk_in,
+    output wire [2:0]   thru_clk_out,
 
     // own link down
     input  wire         dn_req_valid,
@@ -87,12 +90,20 @@ module l2pc_part #(
 );
 
     // ------------------------------------------------------------------
-    // Clock forward
+    // Clock lanes
     // ------------------------------------------------------------------
-    l2pc_clock_buf u_clock_fwd (
-        .clk_in  (core_clk),
-        .clk_out (core_clk_fwd)
-    );
+    // Each lane crosses the partition from its inner to its outer edge
+    // through a buffer at each end. The top drives every partition's clock
+    // from its root, outward through these lanes, so that all partitions
+    // see the same clock arrival; no register here uses a lane.
+    wire [2:0] clk_lane_mid;
+
+    l2pc_clock_buf u_clk_lane0_entry (.clk_in (thru_clk_in[0]),  .clk_out (clk_lane_mid[0]));
+    l2pc_clock_buf u_clk_lane0_exit  (.clk_in (clk_lane_mid[0]), .clk_out (thru_clk_out[0]));
+    l2pc_clock_buf u_clk_lane1_entry (.clk_in (thru_clk_in[1]),  .clk_out (clk_lane_mid[1]));
+    l2pc_clock_buf u_clk_lane1_exit  (.clk_in (clk_lane_mid[1]), .clk_out (thru_clk_out[1]));
+    l2pc_clock_buf u_clk_lane2_entry (.clk_in (thru_clk_in[2]),  .clk_out (clk_lane_mid[2]));
+    l2pc_clock_buf u_clk_lane2_exit  (.clk_in (clk_lane_mid[2]), .clk_out (thru_clk_out[2]));
 
     // ------------------------------------------------------------------
     // Link

@@ -940,14 +940,53 @@ module l2pc_top (
     wire [3*UP_W-1:0] part5_thru_up_out;
     wire [3*UP_W-1:0] part6_thru_up_out;
     wire [3*UP_W-1:0] part7_thru_up_out;
-    wire              part0_clk_fwd;
-    wire              part1_clk_fwd;
-    wire              part2_clk_fwd;
-    wire              part3_clk_fwd;
-    wire              part4_clk_fwd;
-    wire              part5_clk_fwd;
-    wire              part6_clk_fwd;
-    wire              part7_clk_fwd;
+    wire              part0_clk;
+    wire              part1_clk;
+    wire              part2_clk;
+    wire              part3_clk;
+    wire              part4_clk;
+    wire              part5_clk;
+    wire              part6_clk;
+    wire              part7_clk;
+    wire [2:0]        part0_clk_lane_in;
+    wire [2:0]        part1_clk_lane_in;
+    wire [2:0]        part2_clk_lane_in;
+    wire [2:0]        part3_clk_lane_in;
+    wire [2:0]        part4_clk_lane_in;
+    wire [2:0]        part5_clk_lane_in;
+    wire [2:0]        part6_clk_lane_in;
+    wire [2:0]        part7_clk_lane_in;
+    wire [2:0]        part0_clk_lane_out;
+    wire [2:0]        part1_clk_lane_out;
+    wire [2:0]        part2_clk_lane_out;
+    wire [2:0]        part3_clk_lane_out;
+    wire [2:0]        part4_clk_lane_out;
+    wire [2:0]        part5_clk_lane_out;
+    wire [2:0]        part6_clk_lane_out;
+    wire [2:0]        part7_clk_lane_out;
+
+    // Clocks. The top drives the clock pin of P3 (P4) and its three clock
+    // lanes from core_clk; lane k of a partition carries the clock of the
+    // partition k+1 farther out, and steps one place at each partition like
+    // the data lanes. The flow delays each of the four so that every
+    // partition's clock pin sees the same arrival.
+    assign part3_clk         = core_clk;
+    assign part3_clk_lane_in = {3{core_clk}};
+    assign part2_clk         = part3_clk_lane_out[0];
+    assign part2_clk_lane_in = {1'b0, part3_clk_lane_out[2:1]};
+    assign part1_clk         = part2_clk_lane_out[0];
+    assign part1_clk_lane_in = {1'b0, part2_clk_lane_out[2:1]};
+    assign part0_clk         = part1_clk_lane_out[0];
+    assign part0_clk_lane_in = {1'b0, part1_clk_lane_out[2:1]};
+
+    assign part4_clk         = core_clk;
+    assign part4_clk_lane_in = {3{core_clk}};
+    assign part5_clk         = part4_clk_lane_out[0];
+    assign part5_clk_lane_in = {1'b0, part4_clk_lane_out[2:1]};
+    assign part6_clk         = part5_clk_lane_out[0];
+    assign part6_clk_lane_in = {1'b0, part5_clk_lane_out[2:1]};
+    assign part7_clk         = part6_clk_lane_out[0];
+    assign part7_clk_lane_in = {1'b0, part6_clk_lane_out[2:1]};
 
     // West, P3 nearest the top
     assign part3_dn         = dn_flat[DN_W*3 +: DN_W];
@@ -992,8 +1031,9 @@ module l2pc_top (
     // -----------------------------------------------------------------------
 
     l2pc_part u_part0 (
-        .core_clk             (part1_clk_fwd),
-        .core_clk_fwd         (part0_clk_fwd),
+        .core_clk             (part0_clk),
+        .thru_clk_in          (part0_clk_lane_in),
+        .thru_clk_out         (part0_clk_lane_out),
         .dn_req_valid         (part0_dn[DN_REQ_VALID]),
         .dn_req_line          (part0_dn[DN_REQ_LINE +: 33]),
         .dn_req_op            (part0_dn[DN_REQ_OP +: 3]),
@@ -1061,8 +1101,9 @@ module l2pc_top (
     );
 
     l2pc_part u_part1 (
-        .core_clk             (part2_clk_fwd),
-        .core_clk_fwd         (part1_clk_fwd),
+        .core_clk             (part1_clk),
+        .thru_clk_in          (part1_clk_lane_in),
+        .thru_clk_out         (part1_clk_lane_out),
         .dn_req_valid         (part1_dn[DN_REQ_VALID]),
         .dn_req_line          (part1_dn[DN_REQ_LINE +: 33]),
         .dn_req_op            (part1_dn[DN_REQ_OP +: 3]),
@@ -1130,8 +1171,9 @@ module l2pc_top (
     );
 
     l2pc_part u_part2 (
-        .core_clk             (part3_clk_fwd),
-        .core_clk_fwd         (part2_clk_fwd),
+        .core_clk             (part2_clk),
+        .thru_clk_in          (part2_clk_lane_in),
+        .thru_clk_out         (part2_clk_lane_out),
         .dn_req_valid         (part2_dn[DN_REQ_VALID]),
         .dn_req_line          (part2_dn[DN_REQ_LINE +: 33]),
         .dn_req_op            (part2_dn[DN_REQ_OP +: 3]),
@@ -1199,8 +1241,9 @@ module l2pc_top (
     );
 
     l2pc_part u_part3 (
-        .core_clk             (core_clk),
-        .core_clk_fwd         (part3_clk_fwd),
+        .core_clk             (part3_clk),
+        .thru_clk_in          (part3_clk_lane_in),
+        .thru_clk_out         (part3_clk_lane_out),
         .dn_req_valid         (part3_dn[DN_REQ_VALID]),
         .dn_req_line          (part3_dn[DN_REQ_LINE +: 33]),
         .dn_req_op            (part3_dn[DN_REQ_OP +: 3]),
@@ -1268,8 +1311,9 @@ module l2pc_top (
     );
 
     l2pc_part u_part4 (
-        .core_clk             (core_clk),
-        .core_clk_fwd         (part4_clk_fwd),
+        .core_clk             (part4_clk),
+        .thru_clk_in          (part4_clk_lane_in),
+        .thru_clk_out         (part4_clk_lane_out),
         .dn_req_valid         (part4_dn[DN_REQ_VALID]),
         .dn_req_line          (part4_dn[DN_REQ_LINE +: 33]),
         .dn_req_op            (part4_dn[DN_REQ_OP +: 3]),
@@ -1337,8 +1381,9 @@ module l2pc_top (
     );
 
     l2pc_part u_part5 (
-        .core_clk             (part4_clk_fwd),
-        .core_clk_fwd         (part5_clk_fwd),
+        .core_clk             (part5_clk),
+        .thru_clk_in          (part5_clk_lane_in),
+        .thru_clk_out         (part5_clk_lane_out),
         .dn_req_valid         (part5_dn[DN_REQ_VALID]),
         .dn_req_line          (part5_dn[DN_REQ_LINE +: 33]),
         .dn_req_op            (part5_dn[DN_REQ_OP +: 3]),
@@ -1406,8 +1451,9 @@ module l2pc_top (
     );
 
     l2pc_part u_part6 (
-        .core_clk             (part5_clk_fwd),
-        .core_clk_fwd         (part6_clk_fwd),
+        .core_clk             (part6_clk),
+        .thru_clk_in          (part6_clk_lane_in),
+        .thru_clk_out         (part6_clk_lane_out),
         .dn_req_valid         (part6_dn[DN_REQ_VALID]),
         .dn_req_line          (part6_dn[DN_REQ_LINE +: 33]),
         .dn_req_op            (part6_dn[DN_REQ_OP +: 3]),
@@ -1475,8 +1521,9 @@ module l2pc_top (
     );
 
     l2pc_part u_part7 (
-        .core_clk             (part6_clk_fwd),
-        .core_clk_fwd         (part7_clk_fwd),
+        .core_clk             (part7_clk),
+        .thru_clk_in          (part7_clk_lane_in),
+        .thru_clk_out         (part7_clk_lane_out),
         .dn_req_valid         (part7_dn[DN_REQ_VALID]),
         .dn_req_line          (part7_dn[DN_REQ_LINE +: 33]),
         .dn_req_op            (part7_dn[DN_REQ_OP +: 3]),

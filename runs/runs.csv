@@ -46,3 +46,6 @@ top_eco_s7_route1,2026-12-22,l2pc_top,route_eco.tcl on top_route_s6 (wire-load e
 top_eco_s7_route2,2026-12-22,l2pc_top,route_eco.tcl with placement estimates and pin_access ahead of the incremental global route,route (stopped),,,,,,,,27 new cells; first iteration passed 10000 violations at 60% (a full route); stopped; record l2pc_route_s7
 top_eco_s7,2026-12-22,l2pc_top,f3bc708 (top-eco: SLVT swaps only),final,0.5,0.0,-182.4,0,0,29463,4133.1,152 SLVT swaps against the final views of part_eco_s7; flow report on the tree views; GDS with the partition of part_eco_s7; record l2pc_route_s7
 part_eco_s7_repro,2026-12-22,l2pc_part,65f1212 (make part-abstract from the routed database of part_route_s6),final,-25.0,-154.9,-3.5,0,0,31549,4428.3,same repair figures and router violations as part_eco_s7; final DEF netlist and SPEF equal to part_eco_s7's apart from their dates; record l2pc_route_s7
+part_cts_lanes1,2026-12-22,l2pc_part,clock lanes with registered link inputs held for -40 ps,cts,-38.9,-909.3,-0.0,,,30019,4304.8,seven hold buffers on dn_req_line[1] (about 200 ps at SS) against its 238 ps; inputs then held for 0 ps; record l2pc_clock_lanes
+part_cts_lanes2,2026-12-22,l2pc_part,clock lanes with registered link inputs held for 0 ps,cts,0.1,0.0,9.8,,,29389,4258.9,tree 261.9 ps mean at SS behind a BUFx4 driver; lanes 94 to 97 ps at SS; 3 min 50 s; record l2pc_clock_lanes
+part_grt_lanes2,2026-12-22,l2pc_part,same,grt,-139.2,-2023.1,-26.1,0,,30059,4310.0,stage repair reached +0.1 before legalisation; the same database read again with its guides: +9.1 ps; 10 min global route; record l2pc_clock_lanes

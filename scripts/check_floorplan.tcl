@@ -22,8 +22,8 @@ set side_layers         {M4 M6}
 set north_layer         M5
 
 set north_patterns {slc_*}
-set east_patterns  {dn_* up_* core_clk core_rst scan_en test_mode scan_in* scan_out* thru_dn_in* thru_up_out*}
-set west_patterns  {thru_dn_out* thru_up_in* core_clk_fwd}
+set east_patterns  {dn_* up_* core_clk core_rst scan_en test_mode scan_in* scan_out* thru_dn_in* thru_up_out* thru_clk_in*}
+set west_patterns  {thru_dn_out* thru_up_in* thru_clk_out*}
 set down_fields {
   dn_req_valid dn_req_line dn_req_op dn_req_id dn_req_ticket dn_snp_valid dn_snp_line dn_snp_type
   dn_snp_port dn_ctl_valid dn_ctl_cmd dn_ctl_data dn_gate_req dn_gate_ack core_rst scan_en test_mode scan_in
@@ -287,7 +287,16 @@ proc check_all {} {
         incr compared
       }
     }
-    foreach {a b} {core_clk core_clk_fwd} {
+    # Each clock lane steps one slot outward: lane k leaves at the height at
+    # which lane k-1 (or core_clk for lane 0) enters.
+    set clock_pairs {}
+    set previous core_clk
+    foreach pin [bits $pins thru_clk_out] input [bits $pins thru_clk_in] {
+      lappend clock_pairs $previous $pin
+      set previous $input
+    }
+    if {![llength $clock_pairs]} { lappend misaligned "no thru_clk_out pins" }
+    foreach {a b} $clock_pairs {
       if {![dict exists $pins $a] || ![dict exists $pins $b]} { lappend misaligned "$a/$b"; continue }
       if {[lindex [dict get $pins $a] 1] ne [lindex [dict get $pins $b] 1] || [lindex [dict get $pins $a] 3] != [lindex [dict get $pins $b] 3]} {
         lappend misaligned "$a/$b"

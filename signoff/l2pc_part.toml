@@ -21,30 +21,42 @@ name = "shift"
 sdc  = ["flow/l2pc_part/shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Clock lanes
+# ---------------------------------------------------------------------------
+# Each lane carries core_clk of a partition farther out, so it takes the
+# core clock's limits.
+[[timing.clock]]
+name           = ["core_clk_lane*"]
+modes          = ["func"]
+period_ns      = 0.938
+uncertainty_ns = [0.008, 0.030]
+
+# ---------------------------------------------------------------------------
 # Port budgets of Table 18 of the specification
 # ---------------------------------------------------------------------------
-# The slice inputs' minimum is -0.270 at the slow corner and -0.150 at the
-# fast one; the bound below holds for both.
+# Every partition is clocked alike through the clock lanes. The slice rows
+# carry the offset of the partitions' registers from the top's (15 ps either
+# way at the slow corner, 15 ps early to 40 ps late at the fast one).
 [[timing.port]]
 name      = ["slc_*"]
 modes     = ["func"]
-input_ns  = [-0.150, 0.330]
-output_ns = [0.0, 0.625]
+input_ns  = [-0.040, 0.345]
+output_ns = [-0.015, 0.345]
 
 [[timing.port]]
 name     = ["dn_*", "core_rst"]
 modes    = ["func"]
-input_ns = [-0.040, 0.530]
+input_ns = [0.0, 0.670]
 
 [[timing.port]]
 name      = ["up_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.748]
+output_ns = [-0.040, 0.748]
 
 # Lanes mix registered bits, feed-throughs and scan fields; the bounds
-# hold for all three.
+# hold for all three. The clock lanes carry clocks and take no budget.
 [[timing.port]]
-name      = ["thru_*"]
+name      = ["thru_dn_*", "thru_up_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.1876]
 output_ns = [0.0, 0.1876]

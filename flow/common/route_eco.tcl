@@ -33,7 +33,7 @@ foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/5
 # inverter beside its port buffer (runs/l2pc_route_s7.rst).
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
 
-# The forwarded clock's straight wire (forward_route.tcl) and its buffer stay.
+# The clock lanes' straight wires (forward_route.tcl) and their buffers stay.
 foreach net [$block getNets] {
   if {[string match *_straight [$net getName]]} { $net setDoNotTouch 1 }
 }

@@ -35,10 +35,11 @@ set ::clock_tree_built [expr {$source ne "place"}]
 set ::part_timing_view 1
 read_sdc $::env(PART_SDC)
 
-# With the generated clock on core_clk_fwd the view gets no arc from
-# core_clk, and a top never clocks the next partition; forward_arc.py folds
-# the edge arcs written without it into a combinational one.
-delete_generated_clock [get_clocks core_clk_fwd]
+# With the generated clock on a clock lane's output the view gets no arc
+# through the lane, and a top never clocks the partitions farther out;
+# forward_arc.py folds the edge arcs written without it into a
+# combinational one.
+foreach clock [get_clocks -quiet core_clk_lane*_out] { delete_generated_clock $clock }
 if {$source eq "final"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
   source $::env(PART_FLOW_DIR)/report.tcl

@@ -122,23 +122,17 @@ foreach inst [$block getInsts] {
 }
 
 # ===========================================================================
-# Forwarded clock on the root
+# Clock lanes back on their inputs
 # ===========================================================================
-# Next to the core_clk pin, so that the BUFx12f and not the outside driver
-# carries the wire across the partition
-set forward [$block findInst u_clock_fwd.u_buf]
-set port_net [[$block findBTerm core_clk] getNet]
-set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set core  [$block getCoreArea]
-set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
-set width [[$forward getMaster] getWidth]
-set y [expr {[$core yMin] + (([$port_box yMin] - [$core yMin]) / $row_h) * $row_h}]
-$forward setDoNotTouch 0
-$forward setLocation [expr {[$core xMax] - $width - 4 * $row_h}] $y
-$forward setPlacementStatus PLACED
-[$forward findITerm A] connect $port_net
-$forward setDoNotTouch 1
-puts "Forward buffer [$forward getName] on [$port_net getName] at [expr {double([lindex [$forward getLocation] 0]) / $dbu}] [expr {double($y) / $dbu}]"
+dict for {name net_name} $::part_lane_inputs {
+  set entry [$block findInst $name]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "cts_finish: the net $net_name of $name is gone" }
+  $entry setDoNotTouch 0
+  [$entry findITerm A] connect $net
+  $entry setDoNotTouch 1
+}
+puts "Clock lane entries on their inputs: [dict keys $::part_lane_inputs]"
 
 detailed_placement
 estimate_parasitics -placement

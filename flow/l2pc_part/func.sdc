@@ -9,8 +9,14 @@ create_clock -name core_clk -period 938 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
-# The forwarded clock clocks the next partition outward.
-create_generated_clock -name core_clk_fwd -source [get_ports core_clk] -divide_by 1 [get_ports core_clk_fwd]
+# Clock lanes: each carries the clock of a partition farther out from its
+# input on the inner edge to its output on the outer edge, through two
+# buffers and no register. At the top all of them are core_clk.
+set clock_lanes [llength [get_ports thru_clk_in*]]
+for {set k 0} {$k < $clock_lanes} {incr k} {
+  create_clock -name core_clk_lane$k -period 938 [get_ports "thru_clk_in\[$k\]"]
+  create_generated_clock -name core_clk_lane${k}_out -source [get_ports "thru_clk_in\[$k\]"] -divide_by 1 [get_ports "thru_clk_out\[$k\]"]
+}
 
 # ===========================================================================
 # Derates
@@ -82,75 +88,78 @@ set test_out [get_ports $test_names -filter "direction == output"]
 # ===========================================================================
 # Link budgets
 # ===========================================================================
-# Both ends of every link hop are registers, so a hop is wire and skew. The
-# worst hop runs from P0 up to the lane register in P2 (ps, slow corner):
+# The top clocks every partition from its root, P3 and P4 at their pins and
+# the others through the clock lanes of the partitions inward of them, each
+# delayed so that all clock pins see the same arrival. Both ends of every
+# link hop are registers clocked alike, so a hop is wire, the mismatch of
+# the clock lanes and the OCV of the clock paths that are not shared, which
+# share only the top's root. The worst hop runs from P0 up to the lane
+# register in P2, or down from that register to P0 (ps, slow corner):
 #   clock to output and output buffer in P0                 60
-#   two channel hops (12 um)                                12
+#   two channel hops (10 um)                                12
 #   P1 lane, 127 um                                        119
 #   half of P2, 63 um, register input and setup         59 + 30
-#   P2 clock earlier than P0 (two forwards)                140
-#   OCV on data and unshared clock                          40
+#   OCV on data and unshared clock (5% of two insertions
+#   of about 520 ps and of the data path)                   90
+#   clock lane mismatch                                     90
 #   uncertainty                                             30
 #   total                                                  490 of 938
 # The 448 ps left are shared out over the three segments that lie inside a
 # partition, in proportion to their planned delays (60, 119 and 89 ps, so
 # factor 2.67): launch register to pin 160, feed-through 318, pin to capture
-# register 238. Skew, channels and OCV stay outside as planned. A lane
-# register sits mid-partition, so its launch segment also crosses 63 um and
-# gets the capture segment's 318; the hop it starts (about 220 um and 155 ps
-# of skew up to the top) fits in the rest.
-#   registered up input    : 160 + 12 + 318 + 140 + 40        = 670
-#   registered down input  : 160 + 12 + 318 + 40              = 530
-#   registered output      : 12 + 318 + 238 + 140 + 40        = 748
-#   registered lane output : 938 - 30 - 318                   = 590
-#   feed-through input     : 160 + 6 + 70 (one forward) + 20  = 256
-#   feed-through output    : 6 + 238 + 70 + 20                = 334
-# A down hop runs with the forwarded clock, so its capture register is clocked
-# later than its launch register and the skew term drops out of its setup
-# budget. No credit is taken for that delay.
-# Hold, fast corner: a down hop launches one forward (about 35 ps) early at
-# each partition edge. With no credit for the outside wire, inputs from the
-# inner edge and outputs to the outer edge get -40 ps; up hops get 0.
+# register 238. Channels, mismatch and OCV stay outside as planned, and a
+# down hop is split like an up hop. A lane register sits mid-partition; its
+# up output keeps the feed-through's 318, since the hop it starts crosses
+# P3 (P4) only and ends at the top's registers.
+#   registered input, up or down : 160 + 12 + 318 + 90 + 90       = 670
+#   registered output            : 12 + 318 + 238 + 90 + 90       = 748
+#   registered lane output, down : 938 - 30 - 160                 = 748
+#   registered lane output, up   : 938 - 30 - 318                 = 590
+#   feed-through input           : 160 + 6 + 90                   = 256
+#   feed-through output          : 6 + 238 + 90                   = 334
+# Hold, fast corner: neighbouring partitions are clocked within the lanes'
+# mismatch of each other, either way. The launching register covers it: a
+# registered link output changes no sooner than 40 ps after the clock, so a
+# registered input, and a feed-through on the way, gets 0. Held at the
+# inputs instead, the hold buffers of a -40 ps budget cost the down link
+# 200 ps of its 238 at the slow corner (-30.6 ps at the clock tree stage).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
+set link_hold -40
 
-set_input_delay  {*}$outside -max 530 [concat $own_in [get_ports [dict get $lane_registered thru_dn_in]]]
-set_input_delay  {*}$outside -min -40 [concat $own_in [get_ports [dict get $lane_registered thru_dn_in]]]
-set_input_delay  {*}$outside -max 670 [get_ports [dict get $lane_registered thru_up_in]]
-set_input_delay  {*}$outside -min 0   [get_ports [dict get $lane_registered thru_up_in]]
+set registered_in [concat $own_in [get_ports [dict get $lane_registered thru_dn_in]] \
+                                  [get_ports [dict get $lane_registered thru_up_in]]]
+set_input_delay  {*}$outside -max 670        $registered_in
+set_input_delay  {*}$outside -min 0          $registered_in
 
-set_output_delay {*}$outside -max 748 $own_out
-set_output_delay {*}$outside -min 0   $own_out
-set_output_delay {*}$outside -max 590 [get_ports [dict get $lane_registered thru_up_out]]
-set_output_delay {*}$outside -min 0   [get_ports [dict get $lane_registered thru_up_out]]
-set_output_delay {*}$outside -max 590 [get_ports [dict get $lane_registered thru_dn_out]]
-set_output_delay {*}$outside -min -40 [get_ports [dict get $lane_registered thru_dn_out]]
+set_output_delay {*}$outside -max 748        $own_out
+set_output_delay {*}$outside -min $link_hold $own_out
+set_output_delay {*}$outside -max 590        [get_ports [dict get $lane_registered thru_up_out]]
+set_output_delay {*}$outside -min $link_hold [get_ports [dict get $lane_registered thru_up_out]]
+set_output_delay {*}$outside -max 748        [get_ports [dict get $lane_registered thru_dn_out]]
+set_output_delay {*}$outside -min $link_hold [get_ports [dict get $lane_registered thru_dn_out]]
 
-set_input_delay  {*}$outside -max 256 [get_ports [dict get $lane_wire thru_dn_in]]
-set_input_delay  {*}$outside -min -40 [get_ports [dict get $lane_wire thru_dn_in]]
-set_input_delay  {*}$outside -max 256 [get_ports [dict get $lane_wire thru_up_in]]
-set_input_delay  {*}$outside -min 0   [get_ports [dict get $lane_wire thru_up_in]]
-set_output_delay {*}$outside -max 334 [get_ports [dict get $lane_wire thru_dn_out]]
-set_output_delay {*}$outside -min -40 [get_ports [dict get $lane_wire thru_dn_out]]
-set_output_delay {*}$outside -max 334 [get_ports [dict get $lane_wire thru_up_out]]
-set_output_delay {*}$outside -min 0   [get_ports [dict get $lane_wire thru_up_out]]
+set feed_in  [get_ports [concat [dict get $lane_wire thru_dn_in] [dict get $lane_wire thru_up_in]]]
+set feed_out [get_ports [concat [dict get $lane_wire thru_dn_out] [dict get $lane_wire thru_up_out]]]
+set_input_delay  {*}$outside -max 256        $feed_in
+set_input_delay  {*}$outside -min 0          $feed_in
+set_output_delay {*}$outside -max 334        $feed_out
+set_output_delay {*}$outside -min 0          $feed_out
 
 # ===========================================================================
 # Slice interface
 # ===========================================================================
-# The slice counts 330 ps from the top's registers. P3 and P4 are clocked
-# with the top and P0 and P7 three forwards later, so an output leaves 330 ps
-# plus that offset. Table 18 holds the inputs for the offset too (-270 ps
-# slow, -150 ps fast), but with the forwarded clock that costs every copy
-# about 6,900 delay cells, leaves about 200 inputs with no window and breaks
-# setup (run l2pc_part_slice_window). The inputs are held for 0 ps until the
-# clock distribution changes; the sign-off configuration keeps the table's
-# figure, so the gap stands as an open item.
-set slice_hold 0
-set_input_delay  {*}$outside -max 330         $slice_in
-set_input_delay  {*}$outside -min $slice_hold $slice_in
-set_output_delay {*}$outside -max 625         $slice_out
-set_output_delay {*}$outside -min 0           $slice_out
+# The slice counts 330 ps from the top's registers, for its outputs and
+# for the inputs it needs. The partitions' registers are clocked at the
+# top's to within 15 ps either way at the slow corner, and from 15 ps
+# before to 40 ps after them at the fast corner, the lanes' mismatch
+# included (Table 18 of the specification). An early partition gets that
+# much less for its inputs and must hold its outputs that long; a late one
+# holds its inputs that long and has that much less for its outputs.
+set_input_delay  {*}$outside -max 345 $slice_in
+set_input_delay  {*}$outside -min -40 $slice_in
+set_output_delay {*}$outside -max 345 $slice_out
+set_output_delay {*}$outside -min -15 $slice_out
 
 # ===========================================================================
 # Test

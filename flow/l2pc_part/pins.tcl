@@ -126,7 +126,8 @@ foreach inst [$block getInsts] {
 set shared_slots [side_slots $block $tech [expr {$macro_top + 1.0}] [expr {$die_uy - 0.3}] $m6_bands]
 set inner_slots  [side_slots $block $tech [expr {$die_ly + 0.3}] [expr {$macro_top - 0.5}] $m6_bands]
 
-set shared_needed [expr {$lane_count * ($down_width + $up_width) + 1}]
+# Four clock slots, each followed by a free M6 slot, take at most 16
+set shared_needed [expr {$lane_count * ($down_width + $up_width) + 16}]
 if {[llength $shared_slots] < $shared_needed} {
   error "pins: [llength $shared_slots] side slots above the macros for $shared_needed pins"
 }
@@ -139,6 +140,14 @@ proc place_side {name x slot} {
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 
+# Clock lanes step one slot outward like the data lanes: core_clk takes
+# clock slot 0 on the inner edge, lane k's input slot k+1 on the inner edge
+# and its output slot k on the outer edge, where the next partition outward
+# has its core_clk (k = 0) or its lane k-1 input. Clock slots are on M6 with
+# a free M6 slot between them.
+set clock_count [llength [port_bits $ports thru_clk_in]]
+if {$clock_count != [llength [port_bits $ports thru_clk_out]]} { error "pins: clock lane inputs and outputs differ in number" }
+
 # Shared heights: lanes 0 and up from the north, the clocks after lane 0
 set cursor [expr {$gap / 2}]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
@@ -150,10 +159,19 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   }
   incr cursor $gap
   if {$lane == 0} {
-    while {[lindex $shared_slots $cursor 1] ne "M6"} { incr cursor }
-    place_side core_clk $die_ux [lindex $shared_slots $cursor]
-    place_side core_clk_fwd $die_lx [lindex $shared_slots $cursor]
-    incr cursor
+    set clock_slots {}
+    while {[llength $clock_slots] <= $clock_count} {
+      while {[lindex $shared_slots $cursor 1] ne "M6"} { incr cursor }
+      lappend clock_slots [lindex $shared_slots $cursor]
+      incr cursor
+      while {[lindex $shared_slots $cursor 1] ne "M6"} { incr cursor }
+      incr cursor
+    }
+    place_side core_clk $die_ux [lindex $clock_slots 0]
+    for {set k 0} {$k < $clock_count} {incr k} {
+      place_side "thru_clk_in\[$k\]"  $die_ux [lindex $clock_slots [expr {$k + 1}]]
+      place_side "thru_clk_out\[$k\]" $die_lx [lindex $clock_slots $k]
+    }
   }
 }
 
@@ -196,4 +214,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {[llength $unplaced]} { error "pins: no place for [lrange $unplaced 0 9]" }
-puts "Pins: [llength $slice_pins] north, [expr {[llength [concat {*}$inner]] + 1}] east, [expr {[llength [concat {*}$outer]] + 1}] west"
+puts "Pins: [llength $slice_pins] north, [expr {[llength [concat {*}$inner]] + 1 + $clock_count}] east, [expr {[llength [concat {*}$outer]] + $clock_count}] west"

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] .. common stage_summary.tcl]
 # Clock tree
 # ===========================================================================
 # Latency of every register and macro clock pin at each corner, midway
-# between early and late, and the forward delay from port to port.
+# between early and late, and each clock lane's delay from port to port.
 proc part_clock_summary {stage} {
   set macros [::clock_arrival::macros]
   set flops {}
@@ -20,8 +20,6 @@ proc part_clock_summary {stage} {
       if {$cell in $macros} { dict lappend rams $corner $time } else { dict lappend flops $corner $time }
     }
   }
-  set source [lindex [[sta::find_pin core_clk] vertices] 0]
-  set port [lindex [sta::find_pin core_clk_fwd] 0]
   foreach corner [dict keys $flops] {
     set times [dict get $flops $corner]
     set low  [tcl::mathfunc::min {*}$times]
@@ -37,18 +35,23 @@ proc part_clock_summary {stage} {
       $stage $corner [llength $times] [expr {1e12 * $mean}] [expr {1e12 * $low}] [expr {1e12 * $high}] \
       [expr {1e12 * ($high - $low)}] $ram_text]
   }
-  # At the port the clock is core_clk_fwd, whose arrival holds its source
-  # latency. With several corners loaded, that latency can mix them.
-  foreach side {min max} {
-    dict for {key time} [::clock_arrival::edges [lindex [$port vertices] 0] rise $side] {
-      lassign $key clock corner edge
-      if {$clock ne "core_clk_fwd" || $edge ne "rise"} continue
-      set at_source 0.0
-      dict for {source_key source_time} [::clock_arrival::edges $source rise $side] {
-        if {$source_key eq [list core_clk $corner rise]} { set at_source $source_time }
+  # At a lane's output the clock is the lane's generated clock, whose
+  # arrival holds its source latency. With several corners loaded, that
+  # latency can mix them.
+  set lanes [llength [get_ports -quiet thru_clk_out*]]
+  for {set k 0} {$k < $lanes} {incr k} {
+    set source [lindex [[sta::get_port_pin [get_ports "thru_clk_in\[$k\]"]] vertices] 0]
+    set sink   [lindex [[sta::get_port_pin [get_ports "thru_clk_out\[$k\]"]] vertices] 0]
+    foreach side {min max} {
+      dict for {key time} [::clock_arrival::edges $sink rise $side] {
+        lassign $key clock corner edge
+        if {$clock ne "core_clk_lane${k}_out" || $edge ne "rise"} continue
+        set at_source 0.0
+        dict for {source_key source_time} [::clock_arrival::edges $source rise $side] {
+          if {$source_key eq [list core_clk_lane$k $corner rise]} { set at_source $source_time }
+        }
+        puts [format "Clock %-5s %-5s %s lane %d in to out %.1f ps" $stage $corner $side $k [expr {1e12 * ($time - $at_source)}]]
       }
-      puts [format "Clock %-5s %-5s %s core_clk to core_clk_fwd %.1f ps (arrival at the port %.1f ps)" \
-        $stage $corner $side [expr {1e12 * ($time - $at_source)}] [expr {1e12 * $time}]]
     }
   }
 }

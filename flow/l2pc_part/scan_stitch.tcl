@@ -99,3 +99,17 @@ source $::env(PART_FLOW_DIR)/feed_buffers.tcl
 # Buffers beside registers that drive far loads
 # ===========================================================================
 source $::env(PART_FLOW_DIR)/drive_buffers.tcl
+
+# ===========================================================================
+# Clock lane buffers back to the legalizer
+# ===========================================================================
+# Fixed through global placement, they get the detailed placer's one-site
+# padding only as cells that it may move; they move a site or two at most.
+set lane_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match u_clk_lane*.u_buf [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    incr lane_buffers
+  }
+}
+if {$lane_buffers != 6} { error "scan_stitch: found $lane_buffers clock lane buffers, expected 6" }

@@ -9,8 +9,14 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
-# The forwarded clock clocks the next partition outward.
-create_generated_clock -name core_clk_fwd -source [get_ports core_clk] -divide_by 1 [get_ports core_clk_fwd]
+# Clock lanes: each carries the clock of a partition farther out from its
+# input on the inner edge to its output on the outer edge, through two
+# buffers and no register.
+set clock_lanes [llength [get_ports thru_clk_in*]]
+for {set k 0} {$k < $clock_lanes} {incr k} {
+  create_clock -name core_clk_lane$k -period 10000 [get_ports "thru_clk_in\[$k\]"]
+  create_generated_clock -name core_clk_lane${k}_out -source [get_ports "thru_clk_in\[$k\]"] -divide_by 1 [get_ports "thru_clk_out\[$k\]"]
+}
 
 # ===========================================================================
 # Derates
@@ -46,11 +52,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set inputs  {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ni {core_clk scan_en test_mode}} { lappend inputs $port }
+  set name [get_full_name $port]
+  if {$name ni {core_clk scan_en test_mode} && ![string match thru_clk_in* $name]} { lappend inputs $port }
 }
 set outputs {}
 foreach port [all_outputs] {
-  if {[get_full_name $port] ne "core_clk_fwd"} { lappend outputs $port }
+  if {![string match thru_clk_out* [get_full_name $port]]} { lappend outputs $port }
 }
 
 set_input_delay  {*}$outside -max 2000 $inputs

@@ -25,7 +25,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Partition-to-partition nets
-# Lanes and forwarded clocks hop straight across a channel, with no row on
+# Data and clock lanes hop straight across a channel, with no row on
 # their way that a repair buffer could use.
 set hops 0
 foreach net [$block getNets] {

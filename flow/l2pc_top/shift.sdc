@@ -50,6 +50,25 @@ foreach part {1 6} {
   }
 }
 
+# Clock lane 2 into P0, P1 and P2 (P7, P6 and P5) is tied low at the top.
+# Through the clock lanes of P2 and P1 (P5 and P6) the constant reaches
+# lane 1 of P1 and lanes 0 and 1 of P0 (P6, P7), so none of these inputs
+# carries a clock. The partition's Liberty view has no function for a clock
+# lane either, so the constant is stated at each of these lane inputs.
+foreach {part lanes} {
+  0  {0 1 2}
+  1  {1 2}
+  2  {2}
+  5  {2}
+  6  {1 2}
+  7  {0 1 2}
+} {
+  foreach lane $lanes {
+    # This clock lane input carries only the tie's constant (see above)
+    set_case_analysis 0 [get_pins "u_part$part/thru_clk_in\[$lane\]"]
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Environment and derates
 # ---------------------------------------------------------------------------

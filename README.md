@@ -101,14 +101,14 @@ cause:
 
 Open, in the order of the next work:
 
-- The slice interface. Table 18 of the specification holds the partition's
-  slice inputs for the offset of P0 and P7, which the forwarded clock puts
-  there. The partition holds them for 0 ps, so the top's slice inputs of P0
-  to P2 and P5 to P7 miss hold by the offsets
-  (`runs/l2pc_part_slice_window.rst`). The proposed fix carries the clock
-  outward in clock lanes through the partitions, balanced at every clock
-  pin, since the top may not route above M7. It has been reviewed (cases 16
-  to 18 of `doc/design_review.rst`) and is not built.
+- The slice interface. The forwarded clock put the registers of P0 and P7
+  about 300 ps after the top's, so the top's slice inputs of P0 to P2 and
+  P5 to P7 missed hold by that offset (`runs/l2pc_part_slice_window.rst`).
+  The clock lanes of cases 16 to 18 of `doc/design_review.rst` replace the
+  forwarded clock from the commit after 5a82492: the top drives every
+  partition's clock pin, through up to three lanes, balanced to one arrival,
+  and Table 18 of the specification is restated for them. The figures in
+  this README are still those of run `route_s7`, with the forwarded clock.
 - The partition's `up_*` outputs: their registers sit late on the tree; a
   leaf of their own or a register placed at the port is the next fix.
 - The ECO stage's own estimates: the resizer times the nets that it changes
