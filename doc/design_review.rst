@@ -225,9 +225,10 @@ come from the review of the clock lanes proposed in run
        clock lane must leave the outer edge opposite the next partition's
        ``core_clk`` pin, where ``core_clk_fwd`` leaves now.
      - low
-     - ``core_clk_fwd`` and ``l2pc_clock_buf`` are removed and the first
+     - ``core_clk_fwd`` and its forward buffer are removed, and the first
        clock lane takes that pin position, so the change costs five ports a
-       partition.
+       partition. ``l2pc_clock_buf`` stays as the buffer at each end of a
+       clock lane.
      - the floorplan check's ``lane_heights`` item, which holds each clock
        lane's output at the height of the next partition's input
 

@@ -49,3 +49,5 @@ part_eco_s7_repro,2026-12-22,l2pc_part,65f1212 (make part-abstract from the rout
 part_cts_lanes1,2026-12-22,l2pc_part,clock lanes with registered link inputs held for -40 ps,cts,-38.9,-909.3,-0.0,,,30019,4304.8,seven hold buffers on dn_req_line[1] (about 200 ps at SS) against its 238 ps; inputs then held for 0 ps; record l2pc_clock_lanes
 part_cts_lanes2,2026-12-22,l2pc_part,clock lanes with registered link inputs held for 0 ps,cts,0.1,0.0,9.8,,,29389,4258.9,tree 261.9 ps mean at SS behind a BUFx4 driver; lanes 94 to 97 ps at SS; 3 min 50 s; record l2pc_clock_lanes
 part_grt_lanes2,2026-12-22,l2pc_part,same,grt,-139.2,-2023.1,-26.1,0,,30059,4310.0,stage repair reached +0.1 before legalisation; the same database read again with its guides: +9.1 ps; 10 min global route; record l2pc_clock_lanes
+part_route_lanes3,2026-12-22,l2pc_part,8e80718 (make part-route from a clean checkout),route,,,,0,0,,,global route -139.2 / -26.1 ps in the stage summary as part_grt_lanes2; detailed route 1 h 16 min 55 s on 7 threads to 0 violations; record l2pc_clock_lanes
+top_route_lanes3,2026-12-22,l2pc_top,8e80718 (make top-route on the tree views of part_route_lanes3),route,,,,0,0,30211,4206.4,tree -27.4 / -10.0 ps; global route -19.8 / -4.4 ps; offsets -16.0 to -6.8 ps at SS and +7.4 to +43.1 ps at FF; detailed route 58 min on 7 threads to 0 violations; record l2pc_clock_lanes

@@ -186,35 +186,92 @@ dict for {name net} $touched {
 puts "ROUTE_ECO: wires of $destroyed nets removed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
+set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
+# Among the kept wires the router can stay at a few violations through its
+# later iterations without clearing them (8 from the 6th iteration on, in
+# runs/l2pc_clock_lanes.rst). It stops after ECO_DRT_END_ITERATION
+# iterations (20 unless set), the nets named in the violations that remain
+# lose their wires, keeping their guides, and it runs again, up to
+# ECO_DRT_PASSES times (3 unless set).
+set end_iteration [expr {[env_var_exists_and_non_empty ECO_DRT_END_ITERATION] ? $::env(ECO_DRT_END_ITERATION) : 20}]
+set passes [expr {[env_var_exists_and_non_empty ECO_DRT_PASSES] ? $::env(ECO_DRT_PASSES) : 3}]
+lappend arguments -droute_end_iter $end_iteration
+
 # The router can find no access point on a pin of a net that was not
 # touched, next to a new or moved cell (DRT-1231). That net loses its wire
 # too, and the router runs again.
-for {set try 1} {1} {incr try} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$arguments} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {$try >= 4 || ![llength $pins]} { error "route_eco: detailed_route failed: $message" }
-  foreach {match pin} $pins {
-    set split [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "route_eco: no net on pin $pin" }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "ROUTE_ECO: no access point on $pin; wire of [[$iterm getNet] getName] removed"
+proc route_eco_detailed {arguments} {
+  set block [ord::get_db_block]
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$try >= 4 || ![llength $pins]} { error "route_eco: detailed_route failed: $message" }
+    foreach {match pin} $pins {
+      set split [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$split - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "route_eco: no net on pin $pin" }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts "ROUTE_ECO: no access point on $pin; wire of [[$iterm getNet] getName] removed"
+    }
   }
 }
-if {![design_is_routed]} { error "route_eco: the design has unrouted nets" }
-set markers [detailed_route_num_drvs]
-puts "ROUTE_ECO: $markers routing violations after the detailed router"
+
+# The signal nets that the router's report names as sources of its
+# violations. Each violation's sources line reads 'srcs: net:NAME ...'
+# (older routers write the bare name). A violation whose line names no
+# signal net of the block is counted, and the nets are not trusted then.
+proc route_eco_violation_nets {report} {
+  set block [ord::get_db_block]
+  if {![file readable $report]} { error "route_eco: no violation report $report" }
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set nets [dict create]
+  set violations 0
+  set unnamed 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} { incr violations }
+    if {![string match "srcs:*" $line]} continue
+    set found 0
+    foreach token [lrange [split [string range $line 5 end] " "] 0 end] {
+      if {$token eq ""} continue
+      regsub {^net:} $token "" name
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
+      set found 1
+    }
+    if {!$found} { incr unnamed }
+  }
+  if {$violations == 0} { error "route_eco: violation report $report lists no violation" }
+  puts "ROUTE_ECO: $violations violations in $report, $unnamed without a signal net"
+  return [dict values $nets]
+}
+
+for {set pass 1} {1} {incr pass} {
+  route_eco_detailed $arguments
+  if {![design_is_routed]} { error "route_eco: the design has unrouted nets" }
+  set markers [detailed_route_num_drvs]
+  puts "ROUTE_ECO: $markers routing violations after pass $pass of the detailed router"
+  if {$markers == 0 || $pass >= $passes} break
+  set nets [route_eco_violation_nets $drc_report]
+  if {![llength $nets]} { error "route_eco: $markers violations name no signal net" }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "ROUTE_ECO: wires of [llength $nets] nets in the violations removed: [lmap net $nets {$net getName}]"
+}
 if {$markers > 0} { error "route_eco: $markers routing violations remain" }
 
 filler_placement $::env(FILL_CELLS)

@@ -1,0 +1,157 @@
+===================================================
+Run l2pc_clock_lanes: clock lanes through the strip
+===================================================
+
+1. Question
+===========
+
+Commit 8e80718 replaces the forwarded clock, which each partition passed
+from its own ``core_clk`` pin to the next partition outward, by three clock
+lanes per partition (``thru_clk_in[2:0]`` to ``thru_clk_out[2:0]``, a
+``BUFx12f`` at each end, section 7 of the specification). P3 and P4 take
+their clock from the top; each partition farther out takes its ``core_clk``
+from lane 0 of its inner neighbour, so that every copy's clock passes the
+same number of lane hops as the top's delay chain allows for. Runs
+``route_s7`` and earlier clocked P0 and P7 up to 214 ps after the top's
+registers, which the slice inputs and flat timing paid for (design review,
+cases 16 to 18).
+
+This record answers three questions:
+
+* Do the partition's stages still close with the lanes and the budgets of
+  Table 18 of the specification (link inputs held for 0 ps)?
+* What does a lane hop cost, at both corners?
+* How far apart are each partition's registers and the top's after the
+  top's tree, at both corners, against the allowance of Table 3 of the
+  integration notes?
+
+2. Method
+=========
+
+The partition and top flows of commit 8e80718 were run with ``make``, seven
+threads a level. Rows ``part_cts_lanes1``, ``part_cts_lanes2`` and
+``part_grt_lanes2`` of ``runs/runs.csv`` come from a working tree whose
+scripts equal those of commit 8e80718, except that ``part_cts_lanes1`` held
+the registered link inputs for -40 ps. The stages after global routing of
+that working tree were stopped when its machine was replaced; they are
+given in section 3.3 as far as they ran, and the full rebuild of
+section 4 was made from a clean checkout of commit 8e80718.
+
+Lane delays are those of the partition's ``report.tcl`` (clock pin of the
+entry buffer to ``thru_clk_out[k]``). The register offsets are those of the
+top's clock-tree report, line ``partition offset`` per copy, and of the
+flat timing run.
+
+3. Results of the first runs
+============================
+
+3.1 Partition clock tree
+------------------------
+
+With the registered link inputs held for -40 ps (``part_cts_lanes1``) the
+tree stage ended at -38.9 ps of setup: hold repair put seven buffers on
+``dn_req_line[1]`` (about 200 ps at the slow corner) against its 238 ps.
+The link inputs come from a register in the neighbour, whose clock is at
+least one lane hop earlier than this copy's, so a hold minimum below 0 ps
+has no cause. With 0 ps (``part_cts_lanes2``):
+
+* setup +0.1 ps, hold +9.8 ps, 29,389 cells;
+* tree mean 261.9 ps at SS (spread 28.1 ps) and 155.7 ps at FF, behind the
+  ``BUFx4`` driver of the SDC;
+* lanes 94 to 97 ps at SS and about 58 ps at FF;
+* latency file (``l2pc_part_latency.txt``) 229.3 ps.
+
+3.2 Partition global route
+--------------------------
+
+``part_grt_lanes2``: the stage summary printed -139.2 ps setup and -26.1 ps
+hold after repair and legalisation, with no overflow. The same database
+read again with its route guides gave +9.1 ps setup. Global routing took
+10 minutes.
+
+3.3 Partition detailed route and ECO
+------------------------------------
+
+Detailed routing took 1 h 23 min on seven threads (1 h 59 min in run
+``route_s7``). Violations by iteration: 16,317, 3,863, 2,803, 326, 73, 6, 2
+and 0. Iteration 5 ran on one thread for 11 minutes.
+
+Extracted before the ECO: setup -109.9 ps, hold -17.7 ps. The 134 SLVT
+swaps of ``eco.tcl`` brought setup to -47.0 ps. The repair of
+``route_eco.tcl`` estimated +2.0 ps setup and +10.0 ps hold with 93 new
+cells and 206 nets to route again, and left 13 slew misses. Its detailed
+router stayed at 8 violations through its later iterations and had not
+ended when the machine was replaced.
+
+3.4 Top clock tree
+------------------
+
+A trial of the top's tree on the tree views put the eight partition clock
+pins at 383 to 390 ps at SS, behind delay chains of 12, 8, 4 and 0
+``BUFx10`` stages, and the top's register tree behind 18 stages. Offsets
+(partition registers minus top registers) were -5.5 to -12.7 ps at SS and
++9.2 to +43.9 ps at FF (scaled from the SS chain). At the fast corner the
+top's chains, made of cells, shrink more than the lanes, whose delay is
+mostly wire, so P0 and P7 exceed the +40 ps allowance at FF by about 4 ps.
+
+The top's own flow on the same views (``make top-route``) placed the pins
+at 385.7 to 395.1 ps (spread 9.4 ps) with setup -27.4 ps and hold -10.0 ps
+after the tree, and -19.8 ps and -4.4 ps after global routing (30,211
+cells). Its detailed router had reached its third iteration (8,211
+violations) when the machine was replaced.
+
+Views of the placed partition give ``core_clk`` 1,390 fF with no tree, so a
+top balanced on them means nothing; the flow builds the top from the tree
+views.
+
+4. Rebuild from a clean checkout of commit 8e80718
+==================================================
+
+The partition and the top were built again with ``make part-tree-views``,
+then ``make part-route`` and ``make top-route`` side by side, seven threads
+each (rows ``part_route_lanes3`` and ``top_route_lanes3``).
+
+* Partition, tree stage: latency file 229.3 ps again, the same figure as
+  ``part_cts_lanes2``. Global route: -139.2 ps setup and -26.1 ps hold in
+  the stage summary, as in ``part_grt_lanes2``; lanes 90.0, 107.4 and
+  95.4 ps (slow, max) after global routing.
+* Partition detailed route: 1 h 16 min 55 s on seven threads, 532% CPU.
+  Violations by iteration: 16,317, 3,863, 2,803, 326, 73, 6, 2, 2 and 0.
+* Top clock tree, on the tree views (``Partition clock`` lines of the tree
+  stage's log), offsets of each partition's registers from the top's:
+
+  ====  ==========  ==========  ==========
+  Copy  Pin SS      Offset SS   Offset FF
+  ====  ==========  ==========  ==========
+  P0    388.8       -6.8        +43.1
+  P1    386.7       -8.8        +32.1
+  P2    383.2       -12.3       +19.9
+  P3    380.0       -15.5       +7.9
+  P4    379.5       -16.0       +7.4
+  P5    382.2       -13.4       +19.1
+  P6    386.4       -9.1        +31.7
+  P7    388.3       -7.2        +42.7
+  ====  ==========  ==========  ==========
+
+  P3 and P4 are 0.5 and 1.0 ps earlier at SS, and P0 and P7 3.1 and
+  2.7 ps later at FF, than the allowance of Table 3 of the integration
+  notes. These are estimates from placement parasitics; the routed offsets
+  come from the flat timing run, which this record does not yet hold.
+* Top: tree stage -27.4 ps setup and -10.0 ps hold; global route -19.8 ps
+  and -4.4 ps, 30,211 cells. Detailed route 58 min 9 s on seven threads.
+  Violations by iteration: 24,316, 9,009, 8,211, 910, 105, 12, 7, 7 and 0.
+
+5. Open
+=======
+
+* The partition's ECO, final and view stages, the top's ECO and final
+  stages, and the sign-off runs of both levels had not run on these
+  layouts when this record was written. ``route_eco.tcl`` now stops its
+  detailed router after 20 iterations and routes again the nets named in
+  the violations left, up to three passes; that change has been run only
+  on a violation report of the full route (its parser, not the stage).
+* The spread of offsets at FF (35.7 ps) comes from the top's delay chains,
+  made of cells, against the lanes, whose delay is mostly wire. The
+  allowance of Table 3 is not met at P0 and P7 at FF; the fix (a chain of
+  the same make as the lanes, or a wider allowance carried into Table 18)
+  is open.

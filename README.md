@@ -109,6 +109,13 @@ Open, in the order of the next work:
   partition's clock pin, through up to three lanes, balanced to one arrival,
   and Table 18 of the specification is restated for them. The figures in
   this README are still those of run `route_s7`, with the forwarded clock.
+  Both levels of commit 8e80718 have been routed with the lanes to zero
+  router violations (runs `part_route_lanes3` and `top_route_lanes3`,
+  `runs/l2pc_clock_lanes.rst`); their ECO, final and sign-off stages have
+  not run yet. At the top's tree stage the partitions' registers sit -16.0
+  to -6.8 ps from the top's at SS and +7.4 to +43.1 ps at FF, so P0 and P7
+  exceed the +40 ps allowance at FF by about 3 ps (estimates from
+  placement parasitics).
 - The partition's `up_*` outputs: their registers sit late on the tree; a
   leaf of their own or a register placed at the port is the next fix.
 - The ECO stage's own estimates: the resizer times the nets that it changes
