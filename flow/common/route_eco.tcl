@@ -189,9 +189,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 # Among the kept wires the router can stay at a few violations through its
-# later iterations without clearing them (8 from the 6th iteration on, in
-# runs/l2pc_clock_lanes.rst). It stops after ECO_DRT_END_ITERATION
-# iterations (20 unless set), the nets named in the violations that remain
+# later iterations without clearing them (8 in the last try before this
+# change, runs/l2pc_clock_lanes.rst). It stops after ECO_DRT_END_ITERATION
+# iterations (20 unless set; DETAILED_ROUTE_END_ITERATION, the full route's
+# setting, is not read here), the nets named in the violations that remain
 # lose their wires, keeping their guides, and it runs again, up to
 # ECO_DRT_PASSES times (3 unless set).
 set end_iteration [expr {[env_var_exists_and_non_empty ECO_DRT_END_ITERATION] ? $::env(ECO_DRT_END_ITERATION) : 20}]
@@ -226,8 +227,9 @@ proc route_eco_detailed {arguments} {
 
 # The signal nets that the router's report names as sources of its
 # violations. Each violation's sources line reads 'srcs: net:NAME ...'
-# (older routers write the bare name). A violation whose line names no
-# signal net of the block is counted, and the nets are not trusted then.
+# (older routers write the bare name). Violations whose line names no
+# signal net of the block are counted in the log; the nets of the others
+# are returned. A report that is missing or lists no violation is an error.
 proc route_eco_violation_nets {report} {
   set block [ord::get_db_block]
   if {![file readable $report]} { error "route_eco: no violation report $report" }
@@ -242,7 +244,7 @@ proc route_eco_violation_nets {report} {
     if {[string match "violation type:*" $line]} { incr violations }
     if {![string match "srcs:*" $line]} continue
     set found 0
-    foreach token [lrange [split [string range $line 5 end] " "] 0 end] {
+    foreach token [split [string range $line 5 end] " "] {
       if {$token eq ""} continue
       regsub {^net:} $token "" name
       set net [$block findNet $name]

@@ -113,9 +113,10 @@ Open, in the order of the next work:
   router violations (runs `part_route_lanes3` and `top_route_lanes3`,
   `runs/l2pc_clock_lanes.rst`); their ECO, final and sign-off stages have
   not run yet. At the top's tree stage the partitions' registers sit -16.0
-  to -6.8 ps from the top's at SS and +7.4 to +43.1 ps at FF, so P0 and P7
-  exceed the +40 ps allowance at FF by about 3 ps (estimates from
-  placement parasitics).
+  to -6.8 ps from the top's at SS and +7.4 to +43.1 ps at FF: P0 and P7
+  exceed the +40 ps allowance at FF by about 3 ps, and P3 and P4 lie up to
+  1 ps below the -15 ps allowance at SS (estimates from placement
+  parasitics).
 - The partition's `up_*` outputs: their registers sit late on the tree; a
   leaf of their own or a register placed at the port is the next fix.
 - The ECO stage's own estimates: the resizer times the nets that it changes
