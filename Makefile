@@ -44,11 +44,14 @@ include flow/handoff.mk
 
 # The top's stages choose their partition views when make starts, so the
 # tree views are written by a make of their own first. The two levels then
-# route side by side.
+# route side by side. The IR analysis runs before the views, which copy its
+# reports; its verdict is taken by make signoff (ir-drop-verdict).
 handoff:
 	$(MAKE) --no-print-directory part-tree-views
 	$(MAKE) --no-print-directory -j2 part-abstract top-route
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory ir-drop \
+	  || echo "handoff: ir-drop failed or missed its limit; handoff-views checks that its reports exist"
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
 
 # ---------------------------------------------------------------------------
@@ -59,7 +62,7 @@ handoff:
 SIGNOFF_STEPS = "signoff run signoff/l2pc_part.toml -j $(NUM_CORES)" \
                 "signoff run signoff/l2pc_top.toml -j $(NUM_CORES)" \
                 "$(MAKE) flat-timing" "$(MAKE) scan-shift" "$(MAKE) bist-gates" \
-                "$(MAKE) level-report" "$(MAKE) ir-drop"
+                "$(MAKE) level-report" "$(MAKE) ir-drop-verdict"
 
 signoff: handoff
 	@failed=0; \

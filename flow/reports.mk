@@ -24,7 +24,7 @@ WORKLOAD_VCD  := $(WORKLOAD_DIR)/workload.vcd
 WORKLOAD_KEY   = $(shell cat $(PART_NETLIST) $(TOP_NETLIST) $(sort $(wildcard tb/*.sv tb/cells/*.v)) \
                    scripts/workload_vcd.sh scripts/gate_sim/cell_models.sh | sha256sum | cut -c1-16)
 
-.PHONY: level-report macro-power workload-vcd ir-drop ir-drop-part ir-drop-top
+.PHONY: level-report macro-power workload-vcd ir-drop ir-drop-verdict ir-drop-verdict-cases ir-drop-part ir-drop-top
 
 # ---------------------------------------------------------------------------
 # Level report
@@ -65,6 +65,40 @@ ir-drop: macro-power workload-vcd
 	$(IR_MAKE) ir-drop-part || status=1; \
 	$(IR_MAKE) ir-drop-top || status=1; \
 	exit $$status
+
+# The verdict of the last ir-drop run, read from its logs, for make signoff,
+# whose make handoff has run ir-drop already (the hand-off copies its
+# reports). A log that is missing, older than its database, holds a FAIL
+# line or lacks the closing line fails.
+IR_LOGS := $(REPORTS_BUILD)/ir_part/ir_drop.log:$(PART_ODB) $(REPORTS_BUILD)/ir_top/ir_drop.log:$(TOP_ODB)
+
+ir-drop-verdict:
+	@status=0; \
+	for pair in $(IR_LOGS); do \
+	  log=$${pair%%:*}; odb=$${pair#*:}; \
+	  if [ ! -s $$log ]; then echo "ir-drop-verdict: no log $$log"; status=1; continue; fi; \
+	  if [ ! $$log -nt $$odb ]; then echo "ir-drop-verdict: $$log is older than $$odb"; status=1; continue; fi; \
+	  grep -E '^FAIL ' $$log && status=1; \
+	  grep -qx 'ir_drop: within the limits' $$log || { echo "ir-drop-verdict: $$log does not end within the limits"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "ir-drop-verdict: both levels within the limits"; \
+	exit $$status
+
+# The verdict on a good pair of logs and two bad ones: a FAIL line, and a
+# log cut before its closing line. The databases are files dated 2000.
+IR_VERDICT_CASES := tests/cases/ir_verdict
+IR_VERDICT_WORK  := $(REPORTS_BUILD)/ir_verdict_cases
+IR_VERDICT_CASE   = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-drop-verdict \
+  REPORTS_BUILD=$(IR_VERDICT_CASES)/$(1) PART_ODB=$(IR_VERDICT_WORK)/old.odb TOP_ODB=$(IR_VERDICT_WORK)/old.odb
+
+ir-drop-verdict-cases:
+	@mkdir -p $(IR_VERDICT_WORK) && touch -d 2000-01-01 $(IR_VERDICT_WORK)/old.odb
+	$(call IR_VERDICT_CASE,good)
+	! $(call IR_VERDICT_CASE,bad_fail) > $(IR_VERDICT_WORK)/bad_fail.txt 2>&1
+	grep -q '^FAIL  total_VSS' $(IR_VERDICT_WORK)/bad_fail.txt
+	! $(call IR_VERDICT_CASE,bad_end) > $(IR_VERDICT_WORK)/bad_end.txt 2>&1
+	grep -q 'ir_top/ir_drop.log does not end within the limits' $(IR_VERDICT_WORK)/bad_end.txt
+	@echo "ir-drop-verdict-cases: the good logs passed and both bad ones failed"
 
 ir-drop-part: macro-power workload-vcd
 	@rm -rf $(REPORTS_BUILD)/ir_part && mkdir -p $(REPORTS_BUILD)/ir_part

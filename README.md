@@ -187,6 +187,7 @@ The project needs the machine's installed tools and no others:
 | `make flat-timing` | flat timing of both netlists with each level's SPEF, both modes and corners |
 | `make scan-shift`, `make bist-gates` | scan shift through all 36 chains and the BIST run on the netlists |
 | `make level-report`, `make ir-drop` | utilization, channels and SLVT share; IR drop at 1.25 times peak power with the drop maps |
+| `make ir-drop-verdict` | the verdict of the last `make ir-drop` from its logs, which `make signoff` takes, since `make handoff` has run the analysis for the views |
 | `make pictures` | the layout pictures in `doc/images` |
 
 `build/` is a link to a folder under `/var/cache` on a working machine and an
