@@ -19,7 +19,7 @@ PART_VERILOG = $(shell tclsh flow/common/rtl_files.tcl $(PART_TOP_FILE) rtl)
 # full list is given on the command line.
 PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+PART_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(PART_FLOW)/config.mk \
 	WORK_HOME=$(CURDIR)/$(PART_BUILD) \
 	PART_VERILOG="$(abspath $(PART_VERILOG))" \

@@ -28,7 +28,7 @@ TOP_VIEWS      := $(TOP_PART_VIEWS)/l2pc_part.lef $(TOP_PART_VIEWS)/l2pc_part_sl
 # line. DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
   WORK_HOME=$(abspath $(TOP_BUILD)) \
   NUM_CORES=$(TOP_CORES) \
