@@ -141,7 +141,49 @@ each (rows ``part_route_lanes3`` and ``top_route_lanes3``).
   and -4.4 ps, 30,211 cells. Detailed route 58 min 9 s on seven threads.
   Violations by iteration: 24,316, 9,009, 8,211, 910, 105, 12, 7, 7 and 0.
 
-5. Open
+5. Second rebuild, from a clean checkout of commit 6436f8a
+==========================================================
+
+The checkout of commit 6436f8a was built from an empty ``build/`` on a new
+machine of the same kind (15 cores at 2.0 GHz): ``make part-tree-views``
+from 18:02, then ``make signoff`` from 18:20, seven threads a level (rows
+``part_route_lanes4`` and ``top_route_lanes4``).
+
+* Every figure that section 4 gives came out the same to the last digit:
+  the latency file (229.3 ps), the partition's global-route summary
+  (-139.2 ps setup, -26.1 ps hold, 30,059 cells), the top's pins and
+  offsets (the table of section 4), its tree and global-route summaries
+  (-27.4 / -10.0 ps and -19.8 / -4.4 ps, 30,211 cells), and the routers'
+  violations by iteration at both levels. The flows repeat exactly on a
+  pinned thread count.
+* The times did not. Partition global route 33 min 49 s; detailed route
+  4 h 15 min 16 s at 519% CPU (iterations of 41.6, 53.5, 41.0, 35.6, 16.7,
+  36.5, 7.0, 1.9 and 19.7 min; the sixth, at 6 violations, ran on one
+  thread). Top tree stage 55 min 22 s, global route 32 min 41 s, detailed
+  route 2 h 52 min 49 s (iterations of 34.2, 41.9, 36.7, 26.5, 11.4, 2.3,
+  0.8, 0.5 and 11.4 min). Section 4's runs of the same scripts took 1 h
+  16 min 55 s and 58 min 9 s, so this machine took 3.3 and 3.0 times as
+  long. The partition's route time against the 3 h 14 min of the first
+  run therefore depends on the machine, and is not yet shown to be under
+  half of it.
+* ``make signoff`` stopped after the partition's detailed route. ``make
+  handoff`` builds the two levels with ``make -j2``, and the ORFS sub-make
+  of each stage inherited the job server: the partition's stage started
+  ``do-5_3_fillcell`` beside ``do-5_2_route``, which failed at once for
+  want of ``5_2_route.odb``, and the stage failed once the router ended.
+  The top's stage ran its targets in order by chance. Commit 383b5f4
+  calls ORFS with ``-j1`` at both levels. The router's database was
+  complete; the stage's remaining targets (``do-5_3_fillcell do-5_route
+  do-5_route.sdc``) were run with the stage's own command line and its
+  stamp written by hand, and ``make part-abstract`` went on from there.
+* A second fault of ``make handoff`` lay ahead of it: ``handoff-views``
+  copies the IR reports, which only the later ``ir-drop`` step of ``make
+  signoff`` wrote. Commit f1542a1 runs ``ir-drop`` inside ``make handoff``
+  before the views and takes its verdict from the logs in ``make signoff``
+  (``make ir-drop-verdict``, seen to fail on a FAIL line and on a log cut
+  short).
+
+6. Open
 =======
 
 * The partition's ECO, final and view stages, the top's ECO and final
@@ -155,3 +197,14 @@ each (rows ``part_route_lanes3`` and ``top_route_lanes3``).
   allowance of Table 3 is not met at P0 and P7 at FF; the fix (a chain of
   the same make as the lanes, or a wider allowance carried into Table 18)
   is open.
+* Trimming alone does not close it. P0 and P7 hang on chains of no stage
+  and cannot be made earlier, so only the top's register chain can move
+  them. A ``BUFx10`` stage of these chains shrinks to about half its slow
+  delay at FF (the 12-stage chain of P3 against the three lanes of P0:
+  8.8 ps apart at SS and 35.3 ps at FF). Holding the top's registers
+  back by ``d`` ps at SS moves the offset of P0 by ``-d`` at SS and about
+  ``-d/2`` at FF, so P0 fits Table 3 only for ``d`` between 6.2 and 8.2 ps
+  (offsets of -14 and +39.5 ps at ``d`` = 7.2), which leaves about 1 ps at
+  either end against estimates from placement parasitics; P3 and P4 would
+  then need their chains about 8 ps later. A chain whose delay is mostly
+  wire, as in the lanes, removes the cause.

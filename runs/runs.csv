@@ -51,3 +51,5 @@ part_cts_lanes2,2026-12-22,l2pc_part,clock lanes with registered link inputs hel
 part_grt_lanes2,2026-12-22,l2pc_part,same,grt,-139.2,-2023.1,-26.1,0,,30059,4310.0,stage repair reached +0.1 before legalisation; the same database read again with its guides: +9.1 ps; 10 min global route; record l2pc_clock_lanes
 part_route_lanes3,2026-12-22,l2pc_part,8e80718 (make part-route from a clean checkout),route,,,,0,0,,,global route -139.2 / -26.1 ps in the stage summary as part_grt_lanes2; detailed route 1 h 16 min 55 s on 7 threads to 0 violations; record l2pc_clock_lanes
 top_route_lanes3,2026-12-22,l2pc_top,8e80718 (make top-route on the tree views of part_route_lanes3),route,,,,0,0,30211,4206.4,tree -27.4 / -10.0 ps; global route -19.8 / -4.4 ps; offsets -16.0 to -6.8 ps at SS and +7.4 to +43.1 ps at FF; detailed route 58 min on 7 threads to 0 violations; record l2pc_clock_lanes
+part_route_lanes4,2026-12-22,l2pc_part,6436f8a (make signoff from a clean checkout),route,,,,0,0,,,"global route -139.2 / -26.1 ps, 30,059 cells, as part_route_lanes3; detailed route 4 h 15 min 16 s on 7 threads to 0 violations with the same counts by iteration (a machine 3.3 times slower); the stage failed after it on the job server of make -j2 (fixed in 383b5f4); record l2pc_clock_lanes"
+top_route_lanes4,2026-12-22,l2pc_top,6436f8a (make signoff on the tree views of part_route_lanes4),route,,,,0,0,30211,4206.4,"tree, offsets and global route as top_route_lanes3 to the last digit; detailed route 2 h 52 min 49 s on 7 threads to 0 violations, same counts by iteration; record l2pc_clock_lanes"

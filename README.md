@@ -111,8 +111,11 @@ Open, in the order of the next work:
   this README are still those of run `route_s7`, with the forwarded clock.
   Both levels of commit 8e80718 have been routed with the lanes to zero
   router violations (runs `part_route_lanes3` and `top_route_lanes3`,
-  `runs/l2pc_clock_lanes.rst`); their ECO, final and sign-off stages have
-  not run yet. At the top's tree stage the partitions' registers sit -16.0
+  `runs/l2pc_clock_lanes.rst`), and again from a clean checkout of commit
+  6436f8a with the same figures to the last digit (runs `part_route_lanes4`
+  and `top_route_lanes4`); the partition's ECO, final and view stages, the
+  top's ECO and final stages and the sign-off runs of both levels have not
+  yet run to their end on these layouts. At the top's tree stage the partitions' registers sit -16.0
   to -6.8 ps from the top's at SS and +7.4 to +43.1 ps at FF: P0 and P7
   exceed the +40 ps allowance at FF by about 3 ps, and P3 and P4 lie up to
   1 ps below the -15 ps allowance at SS (estimates from placement
@@ -126,10 +129,12 @@ Open, in the order of the next work:
   ECO needs the cause of DRT-1231 on its scan-enable pins.
 - The partition's tree stays near 280 ps at the slow corner against the
   85 ps of Table 14.
-- Detailed routing took 2 h 0 min for the partition and 1 h 30 min for the
-  top (run `route_s6`, 7 threads each side by side), and the partition's ECO
-  adds 30 minutes; the partition is not yet under half of the first run's
-  3 h 14 min.
+- Detailed routing took 1 h 17 min for the partition and 58 min for the
+  top on one machine (runs `part_route_lanes3` and `top_route_lanes3`, 7
+  threads each side by side), and 4 h 15 min and 2 h 53 min for the same
+  scripts and results on a machine 3.3 and 3.0 times slower (runs
+  `part_route_lanes4` and `top_route_lanes4`); against the first run's
+  3 h 14 min the figure depends on the machine.
 - The top of runs `route_s6` and `route_s7` was built from the clock tree
   views of a partition placement that was not routed (latency 242.3 ps
   against the routed partition's 242.0 ps); a clean `make` builds it from
