@@ -19,6 +19,9 @@ PART_VERILOG = $(shell tclsh flow/common/rtl_files.tcl $(PART_TOP_FILE) rtl)
 # full list is given on the command line.
 PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# -j1: a parallel make (make -j2 in make handoff) would pass its job
+# server down, and ORFS would then run a stage's targets side by side
+# (do-5_3_fillcell beside do-5_2_route, commit 383b5f4).
 PART_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(PART_FLOW)/config.mk \
 	WORK_HOME=$(CURDIR)/$(PART_BUILD) \

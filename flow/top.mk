@@ -28,6 +28,8 @@ TOP_VIEWS      := $(TOP_PART_VIEWS)/l2pc_part.lef $(TOP_PART_VIEWS)/l2pc_part_sl
 # line. DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# -j1: a parallel make would pass its job server down, and ORFS would then
+# run a stage's targets side by side (see PART_ORFS in part.mk).
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
   WORK_HOME=$(abspath $(TOP_BUILD)) \

@@ -115,8 +115,8 @@ Open, in the order of the next work:
   6436f8a with the same figures to the last digit (runs `part_route_lanes4`
   and `top_route_lanes4`); the partition's ECO, final and view stages, the
   top's ECO and final stages and the sign-off runs of both levels have not
-  yet run to their end on these layouts. At the top's tree stage the partitions' registers sit -16.0
-  to -6.8 ps from the top's at SS and +7.4 to +43.1 ps at FF: P0 and P7
+  yet run to their end on these layouts. At the top's tree stage the
+  partitions' registers sit -16.0 to -6.8 ps from the top's at SS and +7.4 to +43.1 ps at FF: P0 and P7
   exceed the +40 ps allowance at FF by about 3 ps, and P3 and P4 lie up to
   1 ps below the -15 ps allowance at SS (estimates from placement
   parasitics).
