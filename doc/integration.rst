@@ -91,12 +91,15 @@ each side it drives the clock pin of u_part3 (u_part4) and that partition's
 three clock lanes, each through its own buffer beside the pin. The lanes are
 buffered wires across each partition and carry the clock outward to u_part2,
 u_part1 and u_part0 (u_part5, u_part6 and u_part7), as described in the
-specification, section 7. Each of the eight drivers is delayed by a chain of
-buffers so that all eight partition clock pins see the same arrival at the
-slow corner, within 10 ps. The top's own register tree is held back by a
-chain of buffers until the mean clock arrival at its registers equals that of
-the partitions' registers at the slow corner, within 15 ps. The chains lie
-inside the strip and need nothing from the chip.
+specification, section 7. The drivers hang on two clock spines, whose hops
+are ``BUFx12f`` cells driving wires across the top region's rows, so that
+every partition clock passes three hops of mostly wire, in the top or in
+the lanes; short buffer chains trim all eight partition clock pins to the
+same arrival at the slow corner, within 10 ps. The top's own register tree
+hangs two hops further on the west spine and is held back by a chain of
+buffers until the mean clock arrival at its registers equals that of the
+partitions' registers at the slow corner, within 15 ps. The spines and
+chains lie inside the strip and need nothing from the chip.
 
 Table 3 gives the offsets of each partition's registers from the top's that
 the design allows, with the mismatch of the clock lanes included. Measured

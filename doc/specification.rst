@@ -760,13 +760,21 @@ tree the top drives four clocks toward each side: the ``core_clk`` pin of P3
 buffer placed beside the pin. The clock lanes of section 6.4 carry three of
 these outward. P2 (P5) is clocked through lane 0 of P3 (P4), P1 through lane 1
 of P3 and lane 0 of P2, and P0 through lane 2 of P3, lane 1 of P2 and lane 0
-of P1. Each of the eight drivers is delayed by a chain of buffers, the longest
-on the pin of P3 and the shortest on the lane to P0, so that all eight
-partition clock pins see the same arrival at the slow corner.
+of P1. The eight drivers hang on two clock spines, one a side: rows of hops,
+each a ``BUFx12f`` whose output wire runs from one end of the top region's
+rows to the other, so that a hop's delay, like a lane's, is mostly wire.
+Lane 2's driver hangs on the root, lane 1's behind one hop, lane 0's behind
+two and the pin of P3 (P4) behind three, so every partition clock passes
+three hops of wire, in the top or in the lanes, and the pins stay together
+at the fast corner as well as at the slow one. A short chain of buffers
+behind each tap trims all eight partition clock pins to one arrival at the
+slow corner.
 
-The top's own register tree is held back by a chain of buffers until the mean
-clock arrival at its registers equals that of the partitions' registers at the
-slow corner. A smaller last stage trims the chain. All nine sets of registers
+The top's own register tree hangs two hops further along the west spine,
+behind a chain of buffers that holds it back until the mean clock arrival at
+its registers equals that of the partitions' registers at the slow corner.
+The two hops stand for the wire share of the partitions' own trees. A
+smaller last stage trims the chain. All nine sets of registers
 are then clocked together, and the skew of a link hop or a slice path is the
 mismatch of the clock lanes and of the trim.
 

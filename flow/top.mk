@@ -51,7 +51,7 @@ TOP_PLACE_INPUTS     := $(addprefix $(TOP_FLOW)/,place.tcl scan_stitch.tcl) flow
                         flow/l2pc_part/place_finish.tcl flow/l2pc_part/parasitics.tcl
 TOP_CTS_INPUTS       := $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_finish.tcl report.tcl shift.sdc) flow/common/scan_enable.tcl flow/common/stage_summary.tcl \
                         $(TOP_PART_VIEWS)/l2pc_part_latency.txt
-TOP_GRT_INPUTS       := $(TOP_FLOW)/grt_finish.tcl
+TOP_GRT_INPUTS       := $(TOP_FLOW)/grt_finish.tcl $(TOP_FLOW)/spine_route.tcl
 TOP_ECO_INPUTS       := flow/common/eco.tcl flow/common/net_names.tcl $(TOP_FLOW)/func.sdc \
                         $(addprefix build/l2pc_part/views/l2pc_part_,slow.lib fast.lib)
 TOP_FINAL_INPUTS     := $(addprefix $(TOP_FLOW)/,final_finish.tcl supply_rc.tcl) flow/common/net_names.tcl
@@ -85,9 +85,12 @@ top-place: top-floorplan
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place,$(TOP_RESULTS)/4_cts.odb,do-cts)
 
-# Judge overflow and slack here before detailed routing.
+# Judge overflow and slack here before detailed routing. The clock spines'
+# wires are then routed again on M6 and M7 in a session of their own
+# (spine_route.tcl), as the partition's lanes are on M5 and M6.
 top-grt: top-cts
-	$(call top_stage,grt,$(TOP_GRT_INPUTS),$(TOP_STAMPS)/cts,$(TOP_RESULTS)/5_1_grt.odb,do-5_1_grt)
+	$(call top_stage,grt,$(TOP_GRT_INPUTS),$(TOP_STAMPS)/cts,$(TOP_RESULTS)/5_1_grt.odb,do-5_1_grt \
+	  && $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/spine_route.tcl) RUN_LOG_NAME_STEM=5_1_spine_route)
 
 # The router's database is kept beside 5_route.odb, which the ECO rewrites.
 top-route: top-grt

@@ -53,3 +53,6 @@ part_route_lanes3,2026-12-22,l2pc_part,8e80718 (make part-route from a clean che
 top_route_lanes3,2026-12-22,l2pc_top,8e80718 (make top-route on the tree views of part_route_lanes3),route,,,,0,0,30211,4206.4,tree -27.4 / -10.0 ps; global route -19.8 / -4.4 ps; offsets -16.0 to -6.8 ps at SS and +7.4 to +43.1 ps at FF; detailed route 58 min on 7 threads to 0 violations; record l2pc_clock_lanes
 part_route_lanes4,2026-12-22,l2pc_part,6436f8a (make signoff from a clean checkout),route,,,,0,0,,,"global route -139.2 / -26.1 ps, 30,059 cells, as part_route_lanes3; detailed route 4 h 15 min 16 s on 7 threads to 0 violations with the same counts by iteration (a machine 3.3 times slower); the stage failed after it on the job server of make -j2 (fixed in 383b5f4); record l2pc_clock_lanes"
 top_route_lanes4,2026-12-22,l2pc_top,6436f8a (make signoff on the tree views of part_route_lanes4),route,,,,0,0,30211,4206.4,"tree, offsets and global route as top_route_lanes3 to the last digit; detailed route 2 h 52 min 49 s on 7 threads to 0 violations, same counts by iteration; record l2pc_clock_lanes"
+top_cts_spine_trials,2026-12-23,l2pc_top,working tree after 381e7a5 (scratch session on the placement of top_route_lanes4),cts (trials),,,,,,,,"clock spines of BUFx12f hops with 0, 1 and 2 register hops, and a crossing variant; offsets SS/FF from -6.8..-16.0/+7.4..+43.1 (chains of BUFx10) to -1.7..-7.5/-7.7..+14.7 with two register hops; placement estimates; record l2pc_clock_spine"
+top_cts_spine1,2026-12-23,l2pc_top,working tree after 381e7a5 (spines; scripts as the next commit),cts,-21.6,-1594.2,10.0,,,30154,4194.0,"44 min on 7 threads; pins 371.3 to 377.2 ps at SS (spread 5.8), 22.4 ps spread at FF; offsets as the trial with two register hops; record l2pc_clock_spine"
+top_grt_spine1,2026-12-23,l2pc_top,same,grt,-17.8,-620.4,0.9,0,,30239,4205.8,"21 min; pins spread 29.4 ps at SS with the hops' long runs on M5 and M7 at will; spine wires then routed again on M6 and M7 (spine_route.tcl, run by hand on the stage's database, stamp written); record l2pc_clock_spine"

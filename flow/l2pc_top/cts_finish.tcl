@@ -59,6 +59,75 @@ foreach pin_name [dict keys $::top_partition_clocks] {
   puts [format "Partition clock %s from %s at %.2f %.2f" $pin_name [$buffer getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# ===========================================================================
+# Clock spines
+# ===========================================================================
+# A lane is mostly wire (two BUFx12f and the wire across a partition), and
+# shrinks less at the fast corner than a chain of buffers. Each side's
+# drivers therefore hang on a spine of hops of the same make: a BUFx12f, the
+# lanes' own cell, whose output wire runs from one end of the top region's
+# rows to the other. Lane 2's driver stays on the port net; lane 1's sits
+# behind one hop, lane 0's behind two and the clock pin's behind three, so
+# that every partition's clock passes three hops of mostly wire, in the top
+# or in the lanes. The register tree's chain starts two hops behind the
+# west spine's third, since the partitions' registers sit a partition tree
+# (229 ps at SS) behind their pins: with no hop there, a chain of buffers in
+# its place left the top's registers 20 to 30 ps early at FF against the
+# partitions' (offsets up to +27.1 ps), with one hop up to +25.3 ps, and with
+# two -7.7 to +14.7 ps (trials on one tree, runs/l2pc_clock_spine.rst). The
+# delay stages below only trim.
+set ::hop_master [$db findMaster BUFx12f_ASAP7_75t_L]
+if {$::hop_master eq "NULL"} { error "cts_finish: no BUFx12f_ASAP7_75t_L" }
+set register_hops 2
+set west_edge [[[$block findInst u_part3] getBBox] xMax]
+set east_edge [[[$block findInst u_part4] getBBox] xMin]
+set middle [expr {($west_edge + $east_edge) / 2}]
+set hop_w [$::hop_master getWidth]
+set row_low  [expr {[$core yMin] + $row_h}]
+set row_high [expr {[$core yMin] + (([$core yMax] - [$core yMin]) / $row_h - 2) * $row_h}]
+# Hop k of a side stands at the rows' low end beside the middle for odd k,
+# and at their high end beside the partition for even k.
+proc hop_place {side k} {
+  upvar 1 west_edge west_edge east_edge east_edge middle middle hop_w hop_w row_low row_low row_high row_high dbu dbu
+  set inner [expr {8 * $dbu}]
+  set outer [expr {9 * $dbu}]
+  if {$side eq "west"} {
+    set x [expr {$k % 2 ? $middle - $inner - $hop_w : $west_edge + $outer}]
+  } else {
+    set x [expr {$k % 2 ? $middle + $inner : $east_edge - $outer - $hop_w}]
+  }
+  return [list $x [expr {$k % 2 ? $row_low : $row_high}]]
+}
+set spine_hops [dict create west [expr {3 + $register_hops}] east 3]
+dict for {side hops} $spine_hops {
+  set node $port_net
+  set ::spine_node($side,0) $node
+  for {set k 1} {$k <= $hops} {incr k} {
+    set hop [odb::dbInst_create $block $::hop_master spine_${side}_hop$k]
+    set net [odb::dbNet_create $block spine_${side}_node$k]
+    $net setSigType CLOCK
+    [$hop findITerm A] connect $node
+    [$hop findITerm Y] connect $net
+    lassign [hop_place $side $k] x y
+    $hop setLocation $x $y
+    $hop setPlacementStatus PLACED
+    set node $net
+    set ::spine_node($side,$k) $net
+    puts [format "Clock spine %s hop %d at %.2f %.2f" $side $k [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+# Each driver onto its node
+foreach {chain side k} {u_part3_lane2 west 0 u_part3_lane1 west 1 u_part3_lane0 west 2 u_part3_clock west 3
+                        u_part4_lane2 east 0 u_part4_lane1 east 1 u_part4_lane0 east 2 u_part4_clock east 3} {
+  set ::chain_source($chain) $::spine_node($side,$k)
+  foreach iterm $::chain_loads($chain) { $iterm connect $::chain_source($chain) }
+}
+set ::chain_source(core_clk) $::spine_node(west,[expr {3 + $register_hops}])
+foreach iterm $tree_loads { $iterm connect $::chain_source(core_clk) }
+puts "Register tree chain behind [$::chain_source(core_clk) getName] ($register_hops hops after the west spine's third)"
+
+proc chain_source {chain} { return $::chain_source($chain) }
+
 # Chain that clocks each partition: P3 (P4) at its pin, the others through
 # lane 0, 1 or 2 of P3 (P4) and the lanes farther out
 set ::partition_chains {
@@ -101,13 +170,13 @@ foreach size {2 3 4 4f 5 6f 8 10 12} {
 # New stage at the head of the chain, beside its first load
 proc add_stage {chain} {
   set block [ord::get_db_block]
-  set port_net [[$block findBTerm core_clk] getNet]
+  set source [chain_source $chain]
   set number [incr ::chain_count($chain)]
   set stage [odb::dbInst_create $block $::stage_master ${chain}_delay_$number]
   set net [odb::dbNet_create $block ${chain}_delayed_$number]
   $net setSigType CLOCK
   set box [[lindex $::chain_loads($chain) 0] getBBox]
-  [$stage findITerm A] connect $port_net
+  [$stage findITerm A] connect $source
   [$stage findITerm Y] connect $net
   foreach iterm $::chain_loads($chain) { $iterm connect $net }
   $stage setLocation [$box xMin] [$box yMin]
@@ -119,14 +188,14 @@ proc add_stage {chain} {
 # Head stage out again, its loads back on the port net
 proc drop_stage {chain} {
   set block [ord::get_db_block]
-  set port_net [[$block findBTerm core_clk] getNet]
+  set source [chain_source $chain]
   set stage [lindex $::chain_stages($chain) 0]
   set net [[$stage findITerm Y] getNet]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[[$iterm getInst] getName] ne [$stage getName]} { lappend loads $iterm }
   }
-  foreach iterm $loads { $iterm connect $port_net }
+  foreach iterm $loads { $iterm connect $source }
   odb::dbInst_destroy $stage
   odb::dbNet_destroy $net
   set ::chain_loads($chain)  $loads

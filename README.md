@@ -116,10 +116,16 @@ Open, in the order of the next work:
   and `top_route_lanes4`); the partition's ECO, final and view stages, the
   top's ECO and final stages and the sign-off runs of both levels have not
   yet run to their end on these layouts. At the top's tree stage the
-  partitions' registers sit -16.0 to -6.8 ps from the top's at SS and +7.4 to +43.1 ps at FF: P0 and P7
-  exceed the +40 ps allowance at FF by about 3 ps, and P3 and P4 lie up to
-  1 ps below the -15 ps allowance at SS (estimates from placement
-  parasitics).
+  partitions' registers sit -16.0 to -6.8 ps from the top's at SS and
+  +7.4 to +43.1 ps at FF: P0 and P7 exceed the +40 ps allowance at FF by
+  about 3 ps, and P3 and P4 lie up to 1 ps below the -15 ps allowance at SS
+  (estimates from placement parasitics). The top's chains of buffers
+  shrink more at FF than the lanes, which are mostly wire. The commit after
+  381e7a5 hangs the partition clock drivers and the top's register tree on
+  clock spines, hops of wire like the lanes, which put every offset between
+  -7.5 and -1.7 ps at SS and -7.7 and +14.7 ps at FF at the top's tree stage
+  (run `top_cts_spine1`, `runs/l2pc_clock_spine.rst`); its routed offsets
+  are not yet measured.
 - The partition's `up_*` outputs: their registers sit late on the tree; a
   leaf of their own or a register placed at the port is the next fix.
 - The ECO stage's own estimates: the resizer times the nets that it changes
