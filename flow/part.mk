@@ -107,7 +107,13 @@ $(PART_STAMPS)/route.%: $(PART_STAMPS)/grt.$(PART_GRT_KEY)
 # extracted parasitics (flow/common/eco.tcl), then repair of slew,
 # capacitance, setup and hold with new and resized cells, whose nets are
 # routed again among the unchanged wires (flow/common/route_eco.tcl)
-PART_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10
+# The detailed router's first four iterations run on every thread; from the
+# fifth ('guides tiles' iterations) it ran on about one, 25 to 30 minutes an
+# iteration on the slow machine, at 8 to 14 violations. So each pass stops
+# after four iterations, and the nets in the violations left are routed
+# again in the next pass (route_eco.tcl), up to four passes.
+PART_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
+                   ECO_DRT_END_ITERATION=4 ECO_DRT_PASSES=4
 define part_route_eco
 	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco \
 	  ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc $(PART_ECO_MARGINS)
