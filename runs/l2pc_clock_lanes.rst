@@ -183,7 +183,37 @@ from 18:02, then ``make signoff`` from 18:20, seven threads a level (rows
   (``make ir-drop-verdict``, seen to fail on a FAIL line and on a log cut
   short).
 
-6. Open
+6. Partition ECO stage on the slow machine
+==========================================
+
+The session after section 5 found ``build/`` as that session had left it:
+the partition routed, with its ECO stage cut off by the end of the session
+in its detailed router's sixth iteration. ``make part-eco`` was started
+again at 01:53 from the routed database (``5_route_routed.odb``), with
+``PART_CORES=14`` on the command line as the only other load on the
+machine (row ``part_eco_lanes5``).
+
+* The swaps and repairs gave the same figures as before to the last digit:
+  extracted setup -47.0 ps and hold -17.7 ps after the 134 SLVT swaps,
+  +2.0 ps and +10.0 ps estimated after the repairs, 13 slew misses, 93 new
+  cells, 206 nets routed again.
+* The detailed router went through 1,931, 446, 382, 32, 14, 8 and 8
+  violations. Its first four iterations ('optimization') took 16.9, 19.7,
+  12.3 and 12.0 minutes on 14 threads; the next three ('guides tiles')
+  28.1, 32.1 and 27.8 minutes at about 1.1 CPUs each, and the count stayed
+  at 8, as it had in the first run of section 3.3. The run was stopped at
+  04:42 in the seventh iteration, when three runs held 40 of the 47 GB of
+  memory (its own peak 18.9 GB).
+* Commit ff311ca stops each detailed-route pass of the ECO stage after four
+  iterations, so that only the multi-threaded kind runs, and routes the
+  nets in the violations left again in the next pass, up to four passes
+  (``ECO_DRT_END_ITERATION=4 ECO_DRT_PASSES=4`` in ``PART_ECO_MARGINS``,
+  which the stage key hashes). That stage was started at 04:25, on seven
+  threads, in a second checkout with a copy of the routed partition
+  (row ``part_eco_lanes6``); its results follow in the next record that
+  uses them.
+
+7. Open
 =======
 
 * The partition's ECO, final and view stages, the top's ECO and final

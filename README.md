@@ -140,7 +140,12 @@ Open, in the order of the next work:
   threads each side by side), and 4 h 15 min and 2 h 53 min for the same
   scripts and results on a machine 3.3 and 3.0 times slower (runs
   `part_route_lanes4` and `top_route_lanes4`); against the first run's
-  3 h 14 min the figure depends on the machine.
+  3 h 14 min the figure depends on the machine. On the slower machine the
+  partition's ECO router stayed at 8 violations in iterations that ran on
+  about one thread, 28 to 32 minutes each (run `part_eco_lanes5`); from
+  commit ff311ca each of its passes stops after the four multi-threaded
+  iterations and routes the nets of the violations left again. That stage
+  has not yet run to its end.
 - The top of runs `route_s6` and `route_s7` was built from the clock tree
   views of a partition placement that was not routed (latency 242.3 ps
   against the routed partition's 242.0 ps); a clean `make` builds it from
