@@ -107,11 +107,13 @@ $(PART_STAMPS)/route.%: $(PART_STAMPS)/grt.$(PART_GRT_KEY)
 # extracted parasitics (flow/common/eco.tcl), then repair of slew,
 # capacitance, setup and hold with new and resized cells, whose nets are
 # routed again among the unchanged wires (flow/common/route_eco.tcl)
-# The detailed router's first four iterations run on every thread; from the
-# fifth ('guides tiles' iterations) it ran on about one, 25 to 30 minutes an
-# iteration on the slow machine, at 8 to 14 violations. So each pass stops
-# after four iterations, and the nets in the violations left are routed
-# again in the next pass (route_eco.tcl), up to four passes.
+# The detailed router's first four iterations (0 to 3) run on every thread;
+# from the fifth ('guides tiles' iterations) it ran on about one, 28 to 32
+# minutes an iteration on the slow machine, and stayed at 8 violations. So
+# each pass ends with iteration 4 (the router counts from 0, and the last
+# iteration named is run), which took 32 violations to 14 before, and the
+# nets in the violations left are routed again in the next pass
+# (route_eco.tcl), up to four passes.
 PART_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
                    ECO_DRT_END_ITERATION=4 ECO_DRT_PASSES=4
 define part_route_eco

@@ -204,9 +204,12 @@ machine (row ``part_eco_lanes5``).
   at 8, as it had in the first run of section 3.3. The run was stopped at
   04:42 in the seventh iteration, when three runs held 40 of the 47 GB of
   memory (its own peak 18.9 GB).
-* Commit ff311ca stops each detailed-route pass of the ECO stage after four
-  iterations, so that only the multi-threaded kind runs, and routes the
-  nets in the violations left again in the next pass, up to four passes
+* Commit ff311ca ends each detailed-route pass of the ECO stage with
+  iteration 4, the first of the slow kind, which took 32 violations to 14
+  (the router counts from 0 and runs the last iteration named; the commit
+  message's 'after four iterations' counts from 1 and leaves it out), and
+  routes the nets in the violations left again in the next pass, up to
+  four passes
   (``ECO_DRT_END_ITERATION=4 ECO_DRT_PASSES=4`` in ``PART_ECO_MARGINS``,
   which the stage key hashes). That stage was started at 04:25, on seven
   threads, in a second checkout with a copy of the routed partition

@@ -143,7 +143,7 @@ Open, in the order of the next work:
   3 h 14 min the figure depends on the machine. On the slower machine the
   partition's ECO router stayed at 8 violations in iterations that ran on
   about one thread, 28 to 32 minutes each (run `part_eco_lanes5`); from
-  commit ff311ca each of its passes stops after the four multi-threaded
+  commit ff311ca each of its passes ends with the first of the slow
   iterations and routes the nets of the violations left again. That stage
   has not yet run to its end.
 - The top of runs `route_s6` and `route_s7` was built from the clock tree
