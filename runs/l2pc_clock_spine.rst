@@ -91,7 +91,9 @@ route with the spines follow in section 4.
 The flow of the working tree after commit 381e7a5 with the spines (two
 register hops) ran from the placed top of run ``top_route_lanes4``, seven
 threads, beside the partition's ECO stage (rows ``top_cts_spine1``,
-``top_grt_spine1`` and ``top_route_spine1``).
+``top_grt_spine1`` and ``top_route_spine1``), in a second checkout with its
+own ``build/`` folder, so that the routed top of run ``top_route_lanes4``
+stayed untouched meanwhile.
 
 * Tree stage (44 min): the same chains, pins and offsets as the trial with
   two register hops, to the last digit. Setup -21.6 ps and hold +10.0 ps at
@@ -122,5 +124,31 @@ threads, beside the partition's ECO stage (rows ``top_cts_spine1``,
   ``top.mk`` computes for the new inputs. A clean ``make`` runs the same
   two steps.
 
-To follow: detailed route, the top's ECO and final stages on the routed
-partition's views, and flat timing, which gives the routed offsets.
+* Detailed route (``make top-route``, seven threads, from 03:57, beside
+  the partition's ECO stage and, for 74 min, a CI run): violations by
+  iteration 24,663, 9,358, 8,314, 817, 163, 60, 30, 16, 14, 14 and 14; the
+  first three took 46.6, 51.3 and 33.2 minutes (34.2, 41.9 and 36.7 in run
+  ``top_route_lanes4``, alone on the machine with the partition). At 07:14
+  its twelfth iteration ('stubborn tiles') stood at 2 violations. The run
+  goes on after this record was written; its end is not recorded here.
+* The results of the tree and global-route stages were copied into the
+  main ``build/`` folder, and their stamps equal the hashes that ``top.mk``
+  computes from the committed scripts (checked by hand), so a later
+  ``make`` starts the top at its detailed route.
+
+5. Open
+=======
+
+* The detailed route's end, the top's ECO and final stages on the routed
+  partition's views (the partition's ECO stage is still running), the
+  sign-off runs and flat timing, which gives the routed offsets. The tree
+  stage's offsets are estimates from placement parasitics, and the tree
+  views' lanes are estimated on M5 as well: only the routed views and flat
+  timing show whether the hops (on M6 and M7) and the lanes (on M5 and M6)
+  stay matched.
+* The top's chains still hold 3 to 6 ``BUFx10`` stages after the hops, and
+  the spread of the partition pins at FF (22.4 ps) comes from them. Longer
+  hops (two buffers each, as a lane has) would leave fewer.
+* The comments of ``add_stage`` and ``drop_stage`` in ``cts_finish.tcl``
+  still speak of the port net where a chain's source is now a spine node;
+  they were left as run, since the file is a stage input.
