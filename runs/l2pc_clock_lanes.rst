@@ -186,12 +186,12 @@ from 18:02, then ``make signoff`` from 18:20, seven threads a level (rows
 6. Partition ECO stage on the slow machine
 ==========================================
 
-The session after section 5 found ``build/`` as that session had left it:
-the partition routed, with its ECO stage cut off by the end of the session
-in its detailed router's sixth iteration. ``make part-eco`` was started
-again at 01:53 from the routed database (``5_route_routed.odb``), with
-``PART_CORES=14`` on the command line as the only other load on the
-machine (row ``part_eco_lanes5``).
+On the same machine, ``build/`` was found as section 5 had left it: the
+partition routed, and its ECO stage stopped by the machine's shutdown in its
+detailed router's sixth iteration. ``make part-eco`` was started again
+at 01:53 from the routed database (``5_route_routed.odb``), with
+``PART_CORES=14`` on the command line, since it was at first the only run
+on the machine (row ``part_eco_lanes5``).
 
 * The swaps and repairs gave the same figures as before to the last digit:
   extracted setup -47.0 ps and hold -17.7 ps after the 134 SLVT swaps,
