@@ -187,7 +187,7 @@ from 18:02, then ``make signoff`` from 18:20, seven threads a level (rows
 ==========================================
 
 On the same machine, ``build/`` was found as section 5 had left it: the
-partition routed, and its ECO stage stopped by the machine's shutdown in its
+partition routed, and its ECO stage stopped part-way, in its
 detailed router's sixth iteration. ``make part-eco`` was started again
 at 01:53 from the routed database (``5_route_routed.odb``), with
 ``PART_CORES=14`` on the command line, since it was at first the only run
