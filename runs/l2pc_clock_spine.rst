@@ -126,11 +126,11 @@ stayed untouched meanwhile.
 
 * Detailed route (``make top-route``, seven threads, from 03:57, beside
   the partition's ECO stage and, for 74 min, a CI run): violations by
-  iteration 24,663, 9,358, 8,314, 817, 163, 60, 30, 16, 14, 14 and 14; the
-  first three took 46.6, 51.3 and 33.2 minutes (34.2, 41.9 and 36.7 in run
-  ``top_route_lanes4``, alone on the machine with the partition). At 07:14
-  its twelfth iteration ('stubborn tiles') stood at 2 violations. The run
-  goes on after this record was written; its end is not recorded here.
+  iteration 24,663, 9,358, 8,314, 817, 163, 60, 30, 16, 14, 14, 14, 3 and
+  0, in 3 h 19 min (590% CPU); the first three took 46.6, 51.3 and 33.2
+  minutes (34.2, 41.9 and 36.7 in run ``top_route_lanes4``, alone on the
+  machine with the partition). The routed top was copied into the main
+  ``build/`` folder with its stamp.
 * The results of the tree and global-route stages were copied into the
   main ``build/`` folder, and their stamps equal the hashes that ``top.mk``
   computes from the committed scripts (checked by hand), so a later
@@ -139,7 +139,7 @@ stayed untouched meanwhile.
 5. Open
 =======
 
-* The detailed route's end, the top's ECO and final stages on the routed
+* The top's ECO and final stages on the routed
   partition's views (the partition's ECO stage is still running), the
   sign-off runs and flat timing, which gives the routed offsets. The tree
   stage's offsets are estimates from placement parasitics, and the tree

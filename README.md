@@ -124,9 +124,10 @@ Open, in the order of the next work:
   381e7a5 hangs the partition clock drivers and the top's register tree on
   clock spines, hops of wire like the lanes, which put every offset between
   -7.5 and -1.7 ps at SS and -7.7 and +14.7 ps at FF at the top's tree stage
-  (run `top_cts_spine1`, `runs/l2pc_clock_spine.rst`); its detailed route
-  had not ended at commit time, and its routed offsets are not yet
-  measured.
+  (run `top_cts_spine1`, `runs/l2pc_clock_spine.rst`). That top has been
+  routed to zero violations (run `top_route_spine1`); its ECO and final
+  stages, and the flat timing that gives its routed offsets, have not yet
+  run.
 - The partition's `up_*` outputs: their registers sit late on the tree; a
   leaf of their own or a register placed at the port is the next fix.
 - The ECO stage's own estimates: the resizer times the nets that it changes
