@@ -216,7 +216,51 @@ on the machine (row ``part_eco_lanes5``).
   (row ``part_eco_lanes6``); its results follow in the next record that
   uses them.
 
-7. Open
+7. Partition ECO stage alone on the machine
+============================================
+
+The second checkout's run of section 6 (row ``part_eco_lanes6``) ended
+with the session, in pass 2. ``make part-eco PART_CORES=14`` was started
+again at 08:05 in ``/work/main`` with nothing else on the machine (row
+``part_eco_lanes7``).
+
+* Swaps, repairs and router counts were those of section 6 to the last
+  digit. Alone, the router's iterations took 12.7, 14.5, 11.6, 12.7 and
+  34.1 minutes (1,931, 446, 382, 32 and 14 violations); pass 1 took
+  1 h 26 min against 2 h 16 min on seven threads beside the top's route.
+* Pass 2 removed the wires of the 12 nets named in the 14 violations and
+  went through 295, 61, 35, 15 and 15 violations in 46 min 46 s. The 15
+  lay on the same nets and spots as the 14 (x 54 to 82 um, y 84 to 89 um):
+  M2 spacing between the supply rails and the root nets of four gated
+  clocks of ``u_queue`` (``clknet_0_u_queue.g_store[21].gated_clk`` and
+  the like), which carry the tree's non-default rule of twice the spacing
+  (``CTS_NDR_*``, 87 nets of the partition have one), two shorts between
+  signal nets, one of them a new buffer's, and one cut spacing on V3.
+  Cell area there is 56% in the routed database before the ECO, as over
+  the whole partition, so the spot is not crowded with cells. The run was stopped at 10:33, since a third pass
+  would route the same nets into the same spots.
+* Commit d16a8fe changes what a pass after the first routes again: the
+  violations' nets lose the non-default rule, which asks for more than
+  the deck, and every net of the cells within ``ECO_DRT_HALO`` = 0.5 um
+  of a violation's box loses its wire too (183 nets on the report of
+  pass 2, read back on the routed database by the stage's own procedures;
+  395 at 1.0 um). The report's box lines are now read, and an unread one
+  stops the stage (seen once on a report with a malformed box). That stage
+  was started at 10:39 (row ``part_eco_lanes8``).
+* Where the time goes. ``perf record`` on the router for 45 s in
+  iteration 0 of pass 1 put 15% of the samples in
+  ``frLayer::getMinSpacingValue`` and most of the named rest in the
+  workers' set-up (``FlexGridGraph::initGrids`` and ``initEdges``,
+  ``modMinSpacingCost*``, memory allocation), and little in the maze
+  search itself. Iteration 0 of the ECO cost about what iteration 0 of the
+  full route did (40.9 against 41.7 minutes, each on seven threads beside the
+  top's detailed route), though it had 206 nets to route against 30,000: each
+  iteration sets up every worker of the die, whatever is left to route. In
+  iteration 4 (one worker, one thread) 23% of the samples were in
+  ``getMinSpacingValue``. The symbols are those of the installed binary,
+  which has no frame pointers, so the callers were not read.
+
+8. Open
 =======
 
 * The partition's ECO, final and view stages, the top's ECO and final

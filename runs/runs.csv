@@ -57,5 +57,6 @@ top_cts_spine_trials,2026-12-23,l2pc_top,working tree after 381e7a5 (scratch ses
 top_cts_spine1,2026-12-23,l2pc_top,working tree after 381e7a5 (spines; scripts as the next commit),cts,-21.6,-1594.2,10.0,,,30154,4194.0,"44 min on 7 threads; pins 371.3 to 377.2 ps at SS (spread 5.8), 22.4 ps spread at FF; offsets as the trial with two register hops; record l2pc_clock_spine"
 top_grt_spine1,2026-12-23,l2pc_top,same,grt,-17.8,-620.4,0.9,0,,30239,4205.8,"21 min; pins spread 29.4 ps at SS with the hops' long runs on M5 and M7 at will; spine wires then routed again on M6 and M7 (spine_route.tcl, run by hand on the stage's database, stamp written); record l2pc_clock_spine"
 part_eco_lanes5,2026-12-23,l2pc_part,381e7a5 (make part-eco PART_CORES=14 on the routed database of part_route_lanes4),route (stopped),,,,,8,,,"same swaps and repair estimates as before (-47.0 / -17.7 extracted, +2.0 / +10.0 estimated, 93 new cells); detailed router 1931 446 382 32 14 8 8, the last three iterations 28 to 32 min each on about one thread; stopped at 04:42 for memory; record l2pc_clock_lanes"
-top_route_spine1,2026-12-23,l2pc_top,ff311ca (top scripts as 8c66f71; make top-route on the spine global route),route,,,,0,0,,,"detailed route 3 h 19 min on 7 threads to 0 violations: 24663 9358 8314 817 163 60 30 16 14 14 14 3 0 (first three iterations 46.6 51.3 33.2 min beside the partition ECO and CI); ECO and final stages not yet run; record l2pc_clock_spine"
-part_eco_lanes6,2026-12-23,l2pc_part,ff311ca (make part-eco on 7 threads on a copy of the routed database of part_route_lanes4),route (running),,,,,,,,"same repair estimates as part_eco_lanes5; pass 1 violations 1931 446 382 32 14, then 12 nets of the 14 violations (mostly gated clock nets of u_queue) lost their wires; pass 2 iteration 0 at 295; still running at landing; record l2pc_clock_lanes"
+top_route_spine1,2026-12-23,l2pc_top,ff311ca (top scripts as 8c66f71; make top-route on the spine global route),route,,,,0,0,,,detailed route 3 h 19 min on 7 threads to 0 violations: 24663 9358 8314 817 163 60 30 16 14 14 14 3 0 (first three iterations 46.6 51.3 33.2 min beside the partition ECO and CI); ECO and final stages not yet run; record l2pc_clock_spine
+part_eco_lanes6,2026-12-23,l2pc_part,ff311ca (make part-eco on 7 threads on a copy of the routed database of part_route_lanes4),route (stopped),,,,,,,,"same repair estimates as part_eco_lanes5; pass 1 violations 1931 446 382 32 14 in 2 h 16 min beside the top's route, then 12 nets of the 14 violations (mostly gated clock nets of u_queue) lost their wires; pass 2 iteration 0 at 295; ended with the session in pass 2; record l2pc_clock_lanes"
+part_eco_lanes7,2026-12-23,l2pc_part,"ff311ca (make part-eco PART_CORES=14 on the routed database of part_route_lanes4, alone on the machine)",route (stopped),,,,,15,,,same swaps and repair estimates as part_eco_lanes5; pass 1 1931 446 382 32 14 violations in 1 h 26 min; pass 2 (12 nets rerouted) 295 61 35 15 15 in 47 min on the same nets and spots (gated clock root nets of u_queue with the tree's double-spacing rule beside M2 rails); stopped at 10:33; record l2pc_clock_lanes
