@@ -113,13 +113,13 @@ $(PART_STAMPS)/route.%: $(PART_STAMPS)/grt.$(PART_GRT_KEY)
 # each pass ends with iteration 4 (the router counts from 0, and the last
 # iteration named is run), which took 32 violations to 14 before, and the
 # nets in the violations left are routed again in the next pass
-# (route_eco.tcl), up to four passes. Those alone came back with the same
-# violations, so a pass also routes again every net of the cells within
-# ECO_DRT_HALO um of a violation (0.5 um: 183 nets around the 15 violations
-# of run part_eco_lanes7), and the violations' nets lose the tree's
-# non-default rule.
+# (route_eco.tcl), up to four passes. That pass came back with the same
+# violations on the same nets (run part_eco_lanes7); routing also every net
+# within 0.5 um of them again, and taking the tree's non-default rule off
+# the violations' nets, ended worse (63, then diverging; run
+# part_eco_lanes8) and was reverted. Neither has reached zero.
 PART_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
-                   ECO_DRT_END_ITERATION=4 ECO_DRT_PASSES=4 ECO_DRT_HALO=0.5
+                   ECO_DRT_END_ITERATION=4 ECO_DRT_PASSES=4
 define part_route_eco
 	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco \
 	  ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc $(PART_ECO_MARGINS)

@@ -247,6 +247,20 @@ again at 08:05 in ``/work/main`` with nothing else on the machine (row
   395 at 1.0 um). The report's box lines are now read, and an unread one
   stops the stage (seen once on a report with a malformed box). That stage
   was started at 10:39 (row ``part_eco_lanes8``).
+* Pass 1 gave the same 14 violations in the same time. Pass 2 took the
+  rule off five clock nets and removed the wires of 184 nets; its
+  iterations went through 2,688, 550, 387, 112 and 63 violations in
+  1 h 23 min, now on 41 nets, most of them other gated clock and feed-
+  through nets of the same area. Pass 3 removed 400 nets and stood at
+  5,777, 1,212 and 830; the run was stopped at 14:20 as not converging.
+  Routing more nets around the spot gave the router more to place there,
+  not more room. The change was reverted in the next commit, which brings
+  the stage back to the setting of run ``part_eco_lanes7`` (key
+  ``eco.43cbd425308ede98``); neither setting has reached zero. The next
+  tries, none of them run: the rule off the violations' nets alone, with
+  no halo; the new cells kept out of the rows next to the gated clock
+  roots of ``u_queue`` when they are legalised; or the hold buffers of the
+  ``u_queue`` scan inputs placed at their drivers instead of their loads.
 * Where the time goes. ``perf record`` on the router for 45 s in
   iteration 0 of pass 1 put 15% of the samples in
   ``frLayer::getMinSpacingValue`` and most of the named rest in the
@@ -265,10 +279,9 @@ again at 08:05 in ``/work/main`` with nothing else on the machine (row
 
 * The partition's ECO, final and view stages, the top's ECO and final
   stages, and the sign-off runs of both levels had not run on these
-  layouts when this record was written. ``route_eco.tcl`` now stops its
-  detailed router after 20 iterations and routes again the nets named in
-  the violations left, up to three passes; that change has been run only
-  on a violation report of the full route (its parser, not the stage).
+  layouts when this record was written. The partition's ECO router has
+  not reached zero violations with any setting tried (sections 6 and 7):
+  it stays at 14 or 15 on the gated clock root nets of ``u_queue``.
 * The spread of offsets at FF (35.7 ps) comes from the top's delay chains,
   made of cells, against the lanes, whose delay is mostly wire. The
   allowance of Table 3 is not met at P0 and P7 at FF; the fix (a chain of

@@ -226,12 +226,10 @@ proc route_eco_detailed {arguments} {
 }
 
 # The signal nets that the router's report names as sources of its
-# violations, and the violations' boxes. Each violation's sources line reads
-# 'srcs: net:NAME ...' (older routers write the bare name), and its box line
-# 'bbox = (X, Y) - (X, Y) on Layer L'. Violations whose line names no
-# signal net of the block are counted in the log. Returns the nets and the
-# boxes in microns. A report that is missing, lists no violation, or gives
-# a violation without a box is an error.
+# violations. Each violation's sources line reads 'srcs: net:NAME ...'
+# (older routers write the bare name). Violations whose line names no
+# signal net of the block are counted in the log; the nets of the others
+# are returned. A report that is missing or lists no violation is an error.
 proc route_eco_violation_nets {report} {
   set block [ord::get_db_block]
   if {![file readable $report]} { error "route_eco: no violation report $report" }
@@ -239,18 +237,11 @@ proc route_eco_violation_nets {report} {
   set lines [split [read $file] "\n"]
   close $file
   set nets [dict create]
-  set boxes {}
   set violations 0
   set unnamed 0
   foreach line $lines {
     set line [string trim $line]
     if {[string match "violation type:*" $line]} { incr violations }
-    if {[string match "bbox =*" $line]} {
-      if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        error "route_eco: unread box line in $report: $line"
-      }
-      lappend boxes [list $x0 $y0 $x1 $y1]
-    }
     if {![string match "srcs:*" $line]} continue
     set found 0
     foreach token [split [string range $line 5 end] " "] {
@@ -265,39 +256,7 @@ proc route_eco_violation_nets {report} {
     if {!$found} { incr unnamed }
   }
   if {$violations == 0} { error "route_eco: violation report $report lists no violation" }
-  if {[llength $boxes] != $violations} { error "route_eco: $violations violations but [llength $boxes] boxes in $report" }
   puts "ROUTE_ECO: $violations violations in $report, $unnamed without a signal net"
-  return [list [dict values $nets] $boxes]
-}
-
-# The nets of every cell within ECO_DRT_HALO microns of a violation's box,
-# other than supply nets and the lanes' straight wires, which stay. Routed
-# again, they give the router room around the spot where it failed.
-proc route_eco_halo_nets {boxes halo} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set grown {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    lappend grown [list [expr {round(($x0 - $halo) * $dbu)}] [expr {round(($y0 - $halo) * $dbu)}] \
-                        [expr {round(($x1 + $halo) * $dbu)}] [expr {round(($y1 + $halo) * $dbu)}]]
-  }
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
-    set b [$inst getBBox]
-    set near 0
-    foreach box $grown {
-      lassign $box x0 y0 x1 y1
-      if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] >= $y0 && [$b yMin] <= $y1} { set near 1; break }
-    }
-    if {!$near} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
-      dict set nets [$net getName] $net
-    }
-  }
   return [dict values $nets]
 }
 
@@ -307,31 +266,13 @@ for {set pass 1} {1} {incr pass} {
   set markers [detailed_route_num_drvs]
   puts "ROUTE_ECO: $markers routing violations after pass $pass of the detailed router"
   if {$markers == 0 || $pass >= $passes} break
-  lassign [route_eco_violation_nets $drc_report] nets boxes
+  set nets [route_eco_violation_nets $drc_report]
   if {![llength $nets]} { error "route_eco: $markers violations name no signal net" }
-  # A pass that routes only the nets of the violations again gave the same
-  # violations on the same nets (14, then 15, in run part_eco_lanes7):
-  # gated clock root nets of u_queue, whose non-default rule of the tree
-  # (twice the spacing) did not fit beside the new cells and the supply
-  # rails on M2. Those nets lose the rule, which asks for more than the
-  # deck, and the nets of the cells around each violation are routed again
-  # with them.
-  set dropped {}
   foreach net $nets {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      lappend dropped [$net getName]
-    }
-  }
-  set halo_nets [route_eco_halo_nets $boxes $::env(ECO_DRT_HALO)]
-  set ripped [dict create]
-  foreach net [concat $nets $halo_nets] { dict set ripped [$net getName] $net }
-  dict for {name net} $ripped {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "ROUTE_ECO: non-default rule removed from [llength $dropped] nets: $dropped"
-  puts "ROUTE_ECO: wires of [dict size $ripped] nets removed, [llength $nets] in the violations ([lmap net $nets {$net getName}]) and the rest within $::env(ECO_DRT_HALO) um of them"
+  puts "ROUTE_ECO: wires of [llength $nets] nets in the violations removed: [lmap net $nets {$net getName}]"
 }
 if {$markers > 0} { error "route_eco: $markers routing violations remain" }
 

@@ -146,8 +146,17 @@ Open, in the order of the next work:
   partition's ECO router stayed at 8 violations in iterations that ran on
   about one thread, 28 to 32 minutes each (run `part_eco_lanes5`); from
   commit ff311ca each of its passes ends with the first of the slow
-  iterations and routes the nets of the violations left again. That stage
-  has not yet run to its end.
+  iterations and routes the nets of the violations left again. Alone on
+  the machine, pass 1 took 1 h 26 min to 14 violations and pass 2 came back
+  with 15 on the same nets, the gated clock root nets of `u_queue` with
+  the tree's double-spacing rule beside the M2 rails (run
+  `part_eco_lanes7`); also routing every net within 0.5 um of them again
+  ended worse and was reverted (run `part_eco_lanes8`). The ECO stage has
+  not reached zero violations, so the partition's final and view stages,
+  and everything after them, wait on it (`runs/l2pc_clock_lanes.rst`,
+  section 7). A profile of the router puts its time in setting up every
+  worker of the die in each iteration, which is why an ECO iteration costs
+  about as much as one of the full route.
 - The top of runs `route_s6` and `route_s7` was built from the clock tree
   views of a partition placement that was not routed (latency 242.3 ps
   against the routed partition's 242.0 ps); a clean `make` builds it from
