@@ -237,8 +237,9 @@ again at 08:05 in ``/work/main`` with nothing else on the machine (row
   (``CTS_NDR_*``, 87 nets of the partition have one), two shorts between
   signal nets, one of them a new buffer's, and one cut spacing on V3.
   Cell area there is 56% in the routed database before the ECO, as over
-  the whole partition, so the spot is not crowded with cells. The run was stopped at 10:33, since a third pass
-  would route the same nets into the same spots.
+  the whole partition, so the spot is not crowded with cells. The run was
+  stopped at 10:33, since a third pass would route the same nets into the
+  same spots.
 * Commit d16a8fe changes what a pass after the first routes again: the
   violations' nets lose the non-default rule, which asks for more than
   the deck, and every net of the cells within ``ECO_DRT_HALO`` = 0.5 um
@@ -247,12 +248,14 @@ again at 08:05 in ``/work/main`` with nothing else on the machine (row
   395 at 1.0 um). The report's box lines are now read, and an unread one
   stops the stage (seen once on a report with a malformed box). That stage
   was started at 10:39 (row ``part_eco_lanes8``).
-* Pass 1 gave the same 14 violations in the same time. Pass 2 took the
+* Pass 1 gave the same 14 violations, in 1 h 13 min. Pass 2 took the
   rule off five clock nets and removed the wires of 184 nets; its
   iterations went through 2,688, 550, 387, 112 and 63 violations in
-  1 h 23 min, now on 41 nets, most of them other gated clock and feed-
-  through nets of the same area. Pass 3 removed 400 nets and stood at
-  5,777, 1,212 and 830; the run was stopped at 14:20 as not converging.
+  1 h 23 min, now on 41 nets: 11 gated clock nets of ``u_queue`` (six
+  of them not in the earlier violations), one feed-through and 29 other
+  signal nets (their boxes were not read). Pass 3 removed 400 nets and
+  stood at 5,777, 1,212 and 830; the run was stopped at 14:20 as not
+  converging.
   Routing more nets around the spot gave the router more to place there,
   not more room. The change was reverted in the next commit, which brings
   the stage back to the setting of run ``part_eco_lanes7`` (key
@@ -265,12 +268,14 @@ again at 08:05 in ``/work/main`` with nothing else on the machine (row
   iteration 0 of pass 1 put 15% of the samples in
   ``frLayer::getMinSpacingValue`` and most of the named rest in the
   workers' set-up (``FlexGridGraph::initGrids`` and ``initEdges``,
-  ``modMinSpacingCost*``, memory allocation), and little in the maze
-  search itself. Iteration 0 of the ECO cost about what iteration 0 of the
-  full route did (40.9 against 41.7 minutes, each on seven threads beside the
-  top's detailed route), though it had 206 nets to route against 30,000: each
-  iteration sets up every worker of the die, whatever is left to route. In
-  iteration 4 (one worker, one thread) 23% of the samples were in
+  ``modMinSpacingCost*``, memory allocation); the maze search
+  (``FlexGridGraph::search``) had 0.3%, but 54% of the samples fell in
+  code without a symbol, so the split is not settled. Iteration 0 of the
+  ECO cost about what iteration 0 of the full route did (40.9 against
+  41.7 minutes, each on seven threads beside the top's detailed route),
+  though it had 206 nets to route against 30,000: each iteration appears
+  to set up every worker of the die, whatever is left to route. In
+  iteration 4 (on one thread) 23% of the samples were in
   ``getMinSpacingValue``. The symbols are those of the installed binary,
   which has no frame pointers, so the callers were not read.
 

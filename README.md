@@ -154,9 +154,9 @@ Open, in the order of the next work:
   ended worse and was reverted (run `part_eco_lanes8`). The ECO stage has
   not reached zero violations, so the partition's final and view stages,
   and everything after them, wait on it (`runs/l2pc_clock_lanes.rst`,
-  section 7). A profile of the router puts its time in setting up every
-  worker of the die in each iteration, which is why an ECO iteration costs
-  about as much as one of the full route.
+  section 7). An ECO iteration cost about as much as one of the full
+  route; a profile of the router points to the set-up of every worker of
+  the die in each iteration, though half its samples had no symbol.
 - The top of runs `route_s6` and `route_s7` was built from the clock tree
   views of a partition placement that was not routed (latency 242.3 ps
   against the routed partition's 242.0 ps); a clean `make` builds it from
