@@ -45,7 +45,7 @@ PART_PLACE_KEY     = $(call part_key,$(PART_FLOORPLAN_KEY),$(addprefix $(PART_FL
 PART_CTS_KEY       = $(call part_key,$(PART_PLACE_KEY),$(addprefix $(PART_FLOW)/,layout.mk report.tcl cts_prepare.tcl cts_finish.tcl shift.sdc) flow/common/scan_enable.tcl flow/common/stage_summary.tcl)
 PART_GRT_KEY       = $(call part_key,$(PART_CTS_KEY),$(PART_FLOW)/grt_finish.tcl $(PART_FLOW)/forward_route.tcl)
 PART_ROUTE_KEY     = $(call part_key,$(PART_GRT_KEY),/dev/null)
-PART_ECO_KEY       = $(call part_key,$(PART_ROUTE_KEY) $(PART_ECO_MARGINS),flow/common/eco.tcl flow/common/route_eco.tcl $(PART_FLOW)/func.sdc)
+PART_ECO_KEY       = $(call part_key,$(PART_ROUTE_KEY) $(PART_ECO_MARGINS),flow/common/eco.tcl flow/common/route_eco.tcl flow/common/wire_type.tcl $(PART_FLOW)/func.sdc)
 PART_FINAL_KEY     = $(call part_key,$(PART_ECO_KEY),$(PART_FLOW)/final_finish.tcl flow/common/net_names.tcl)
 PART_ABSTRACT_KEY  = $(call part_key,$(PART_FINAL_KEY),$(PART_FLOW)/abstract.tcl $(PART_FLOW)/forward_arc.py)
 PART_PLACED_VIEWS_KEY = $(call part_key,$(PART_PLACE_KEY),$(PART_FLOW)/abstract.tcl $(PART_FLOW)/forward_arc.py)
@@ -117,12 +117,22 @@ $(PART_STAMPS)/route.%: $(PART_STAMPS)/grt.$(PART_GRT_KEY)
 # violations on the same nets (run part_eco_lanes7); routing also every net
 # within 0.5 um of them again, and taking the tree's non-default rule off
 # the violations' nets, ended worse (63, then diverging; run
-# part_eco_lanes8) and was reverted. Neither has reached zero.
+# part_eco_lanes8) and was reverted. Neither has reached zero. In both,
+# the router's repair iterations had torn up kept clock-tree wires; the
+# kept wires are now written FIXED for the router (flow/common/wire_type.tcl),
+# so that only the new wires move.
 PART_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
                    ECO_DRT_END_ITERATION=4 ECO_DRT_PASSES=4
 define part_route_eco
+	rm -f $(PART_RESULTS)/5_route_eco_pass.txt $(PART_RESULTS)/5_route_eco_drt.odb
 	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco \
 	  ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc $(PART_ECO_MARGINS)
+	while [ -f $(PART_RESULTS)/5_route_eco_pass.txt ]; do \
+	  pass=$$(cat $(PART_RESULTS)/5_route_eco_pass.txt); \
+	  $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco_pass$$pass \
+	    ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc $(PART_ECO_MARGINS) ECO_RESUME=1 || exit 1; \
+	  [ "$$(cat $(PART_RESULTS)/5_route_eco_pass.txt 2>/dev/null)" != "$$pass" ] || exit 1; \
+	done
 endef
 $(PART_STAMPS)/eco.%: $(PART_STAMPS)/route.$(PART_ROUTE_KEY)
 	rm -f $(PART_STAMPS)/eco.* $(PART_STAMPS)/final.* $(PART_STAMPS)/abstract.*

@@ -100,6 +100,17 @@ ir-drop-verdict-cases:
 	grep -q 'ir_top/ir_drop.log does not end within the limits' $(IR_VERDICT_WORK)/bad_end.txt
 	@echo "ir-drop-verdict-cases: the good logs passed and both bad ones failed"
 
+# The ECO router's wire writer (flow/common/wire_type.tcl) on a wire drawn
+# by the test: the wire comes back the same as FIXED and as ROUTED, and a
+# changed wire and a wrong type are refused.
+.PHONY: wire-type-cases
+wire-type-cases:
+	@mkdir -p $(REPORTS_BUILD)
+	set -o pipefail; TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  openroad -no_init -no_splash -exit tests/cases/wire_type/wire_type_test.tcl 2>&1 \
+	  | tee $(REPORTS_BUILD)/wire_type_cases.log
+	grep -q '^wire_type_test: PASS$$' $(REPORTS_BUILD)/wire_type_cases.log
+
 ir-drop-part: macro-power workload-vcd
 	@rm -rf $(REPORTS_BUILD)/ir_part && mkdir -p $(REPORTS_BUILD)/ir_part
 	set -o pipefail; $(IR_COMMON) IR_LEVEL=part IR_ODB=$(PART_ODB) IR_SCOPE=l2pc_tb/dut/u_part0 \

@@ -279,7 +279,78 @@ again at 08:05 in ``/work/main`` with nothing else on the machine (row
   ``getMinSpacingValue``. The symbols are those of the installed binary,
   which has no frame pointers, so the callers were not read.
 
-8. Open
+8. Partition ECO with the kept wires fixed
+==========================================
+
+Why the router went round in circles. In the detailed router of this
+OpenROAD build, a net with existing wires is skipped by the first three
+iterations (0 to 2) only: from iteration 3 on, and in every
+``NEARDRC`` and ``DRC`` iteration, the nets named at a violation are torn
+up and routed again like any other, the kept ones too. A net whose wire
+starts with a ``FIXED`` path is never torn up, and with any fixed net in
+the block, every later iteration that would tear up all nets of a tile
+routes only the nets without a wire. In sections 6 and 7 the router
+therefore also moved clock-tree wires next to the new ones, and the root
+nets of the gated clocks of ``u_queue``, which carry twice the spacing,
+found no room again beside the M2 supply rails.
+
+Change (``flow/common/wire_type.tcl`` and ``route_eco.tcl``). Before the
+detailed router runs, every kept wire is written again with the type
+``FIXED``, the same operations in the same order; after the last pass the
+same wires are written ``ROUTED`` again. A kept wire with an M1, M2 or M3
+shape on a new, moved or resized cell stays ``ROUTED``, since it can block
+the access to the new cell's pins. Each rewrite decodes the wire again and
+stops the stage if any operation differs. On the routed database of run
+``part_route_lanes4``, writing all 30,817 wires ``FIXED`` and back took
+50 s and gave a database equal byte for byte to the one read. ``make
+wire-type-cases`` draws a wire with paths, a via, a junction, a short, a
+virtual wire, a patch and an extended end, writes it both ways, and
+passes only when a changed wire and a wrong type are refused.
+
+Run ``part_eco_fixed1`` (``make part-eco PART_CORES=14``, alone on the
+machine, from 16:31):
+
+* Swaps, repairs and cells as in sections 6 and 7 (93 new, 4 resized,
+  8 moved; 113 wires removed, 206 nets to route). 30,176 kept wires were
+  written ``FIXED``; 496 lie on the 105 changed cells and stayed
+  ``ROUTED``, among them leaf nets of the register tree and of gated
+  clocks of ``u_queue``, none of the gated clocks' root nets.
+* Pass 1: 1,585, 149, 90, 13 and 4 violations (against 1,931, 446, 382,
+  32 and 14 before), the iterations about 13 minutes each as before. The
+  four left were shorts between signal nets on M2 and M3, none on a clock
+  net or a supply rail; pass 2 removed the wires of their seven nets, two
+  of them kept (``FIXED``) wires.
+* Pass 2 went through 196, 32, 11, 6 and 6 violations in 1 h 5 min and
+  then stopped the stage: two nets had no wire. They were the two kept
+  nets whose ``FIXED`` wires pass 2 had removed, and four of the six
+  violations sat on exactly the boxes of pass 1. The router keeps its own
+  copy of the design from one ``detailed_route`` to the next in a session,
+  so a net that it read as fixed stayed fixed to it after its wire was
+  gone, and was left unrouted; the earlier stages' second passes (sections
+  6 and 7), which came back to the same spots, likely met the same copy.
+  The database of pass 1 was not written, so the run was lost.
+
+Change. A pass after the first now runs in a session of its own: with
+violations left, a pass writes ``5_route_eco_drt.odb`` (kept wires still
+``FIXED``) and the pass file, and ``flow/part.mk`` starts the next session
+with ``ECO_RESUME=1`` while the file is there. That session removes the
+wires of the nets named in the violations, which the router then routes
+again from the guides that the database keeps (30,817 of 30,818 nets of
+the routed database hold guides), and writes ``ROUTED`` the kept wires
+without a non-default rule that come within ``ECO_PASS_HALO`` = 0.2 um of
+a violation, so that the router may move them there; the clock tree's
+wires with a rule stay ``FIXED``. The last pass writes every wire
+``ROUTED`` again. The resumed session was tried up to the router's call
+on a copy of the routed database with every wire written ``FIXED`` and
+the report of pass 1: it removed the five named nets found there and
+opened 143 kept wires at 0.5 um.
+
+Run ``part_eco_fixed2`` (the same command with this change, from 18:47)
+repeated pass 1 with the same counts (1,585, 149, 90 and 13 violations
+after its first four iterations). It was still running when this section
+was written.
+
+9. Open
 =======
 
 * The partition's ECO, final and view stages, the top's ECO and final

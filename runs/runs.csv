@@ -61,3 +61,4 @@ top_route_spine1,2026-12-23,l2pc_top,ff311ca (top scripts as 8c66f71; make top-r
 part_eco_lanes6,2026-12-23,l2pc_part,ff311ca (make part-eco on 7 threads on a copy of the routed database of part_route_lanes4),route (stopped),,,,,,,,"same repair estimates as part_eco_lanes5; pass 1 violations 1931 446 382 32 14 in 2 h 16 min beside the top's route, then 12 nets of the 14 violations (mostly gated clock nets of u_queue) lost their wires; pass 2 iteration 0 at 295; ended with the session in pass 2; record l2pc_clock_lanes"
 part_eco_lanes7,2026-12-23,l2pc_part,"ff311ca (make part-eco PART_CORES=14 on the routed database of part_route_lanes4, alone on the machine)",route (stopped),,,,,15,,,same swaps and repair estimates as part_eco_lanes5; pass 1 1931 446 382 32 14 violations in 1 h 26 min; pass 2 (12 nets rerouted) 295 61 35 15 15 in 47 min on the same nets and spots (gated clock root nets of u_queue with the tree's double-spacing rule beside M2 rails); stopped at 10:33; record l2pc_clock_lanes
 part_eco_lanes8,2026-12-23,l2pc_part,d16a8fe (make part-eco PART_CORES=14; passes after the first reroute nets within 0.5 um of each violation and drop the tree rule on the violations' nets),route (stopped),,,,,830,,,"pass 1 as part_eco_lanes7 (14 violations); pass 2 (184 nets rerouted, rule off 5 clock nets) 2688 550 387 112 63 in 1 h 23 min; pass 3 (400 nets) 5777 1212 830; stopped at 14:20 as not converging; change reverted; record l2pc_clock_lanes"
+part_eco_fixed1,2026-12-23,l2pc_part,"b9cdeb0 with the kept wires written FIXED for the router (make part-eco PART_CORES=14, alone on the machine)",route (failed),,,,,6,,,"same swaps and repair estimates as part_eco_lanes7; 30,176 kept wires FIXED, 496 on changed cells ROUTED; pass 1 1585 149 90 13 4 violations (shorts between signal nets) in 1 h 13 min; pass 2 in the same session 196 32 11 6 6, then two nets without wire (kept nets whose FIXED wire it removed), stage stopped; record l2pc_clock_lanes"

@@ -11,180 +11,31 @@
 #   3. the new and changed cells legalised with every other cell locked;
 #   4. the nets whose pins were added, moved or changed in shape lose their
 #      wires, are routed globally again from the stage's guides, and the
-#      detailed router routes them among the unchanged wires;
-#   5. fill cells again, supplies connected, 5_route.odb written.
+#      detailed router routes them among the unchanged wires, which it
+#      takes as FIXED (wire_type.tcl) unless they lie on a changed cell;
+#   5. with violations left, 5_route_eco_drt.odb and the pass file
+#      5_route_eco_pass.txt are written, and the next pass runs in a session
+#      of its own (ECO_RESUME=1, below);
+#   6. the kept wires written ROUTED again, fill cells again, supplies
+#      connected, 5_route.odb written.
 # A threshold swap keeps the footprint and pins, so its nets keep their wires
 # unless the cell moved. ECO_DRY_RUN=1 stops after the repairs and writes
 # nothing, to judge them.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set db    [ord::get_db]
-set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef }
-# Every unchanged net keeps its extracted parasitics. The resizer times the
-# nets that it changes by wire-load models (EST-0027), which give them no
-# wire, so its figures are optimistic on those nets. With the placement as
-# the source instead (est::set_parasitics_src placement), two tries came out
-# 75 ps worse on the partition's outputs after extraction, each output's
-# inverter beside its port buffer (runs/l2pc_route_s7.rst).
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
-
-# The clock lanes' straight wires (forward_route.tcl) and their buffers stay.
-foreach net [$block getNets] {
-  if {[string match *_straight [$net getName]]} { $net setDoNotTouch 1 }
-}
-
-proc route_eco_figures {label} {
-  set block [ord::get_db_block]
-  set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
-  set hold  [expr {1e12 * [sta::worst_slack_cmd min]}]
-  set tns   [expr {1e12 * [sta::total_negative_slack_cmd max]}]
-  set slews [sta::max_slew_violation_count]
-  set caps  [sta::max_capacitance_violation_count]
-  puts [format "ROUTE_ECO %s: setup %.1f ps (TNS %.1f), hold %.1f ps, slew misses %d, capacitance misses %d, cells %d" \
-    $label $setup $tns $hold $slews $caps [llength [$block getInsts]]]
-}
-route_eco_figures before
-
-# Each net's pins, and each instance's master and place, before the repairs
-proc route_eco_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-  lsort $pins
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} { dict set pins_before [$net getName] [route_eco_pins $net] }
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# The guides of the global-route stage give the router its starting routes.
-# They name the nets as the router did, before eco.tcl renamed some apart
-# from their instances (net_names.tcl); those names are mapped alike.
-proc route_eco_guides {} {
-  set block [ord::get_db_block]
-  set in  [open $::env(RESULTS_DIR)/route.guide]
-  set out [open $::env(RESULTS_DIR)/route_eco.guide w]
-  set name_next 1
-  set mapped 0
-  while {[gets $in line] >= 0} {
-    if {$name_next} {
-      if {[$block findNet $line] eq "NULL"} {
-        set renamed [regsub -all {[^A-Za-z0-9_]} $line _]_net
-        if {[$block findNet $renamed] eq "NULL"} { error "route_eco: guides name net $line, which is not in the database" }
-        set line $renamed
-        incr mapped
+source [file join [file dirname [file normalize [info script]]] wire_type.tcl]
+proc route_eco_on_cells {boxes cell_boxes column} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set c [expr {$x1 / $column}]} {$c <= $x2 / $column} {incr c} {
+      if {![dict exists $cell_boxes $c]} continue
+      foreach cell [dict get $cell_boxes $c] {
+        lassign $cell cx1 cy1 cx2 cy2
+        if {$x1 <= $cx2 && $x2 >= $cx1 && $y1 <= $cy2 && $y2 >= $cy1} { return 1 }
       }
-      set name_next 0
-    } elseif {$line eq ")"} {
-      set name_next 1
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-  puts "ROUTE_ECO: guides of $mapped renamed nets mapped"
-}
-source $::env(FASTROUTE_TCL)
-route_eco_guides
-read_guides $::env(RESULTS_DIR)/route_eco.guide
-remove_fillers
-global_route -start_incremental
-
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-route_eco_figures "after repair_design"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-route_eco_figures "after repair_timing -setup"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-route_eco_figures "after repair_timing -hold"
-if {[env_var_exists_and_non_empty ECO_DRY_RUN]} {
-  puts "ROUTE_ECO: dry run, nothing written"
-  exit
-}
-
-# Legalise the new and changed cells only; every other cell is locked.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
     }
   }
+  return 0
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Nets to route again: every net on a new instance, on one that moved, or on
-# one whose master changed other than by threshold flavour
-proc route_eco_root {master} { regsub {_ASAP7_75t_(L|SL|R)$} $master {} }
-set touched [dict create]
-set counts [dict create new 0 moved 0 resized 0 swapped 0]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $before $name]} {
-    set why new
-  } else {
-    lassign [dict get $before $name] old_master old_location old_orient
-    if {$old_location ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
-      set why moved
-    } elseif {[route_eco_root $old_master] ne [route_eco_root $master]} {
-      set why resized
-    } elseif {$old_master ne $master} {
-      dict incr counts swapped
-      continue
-    } else {
-      continue
-    }
-  }
-  dict incr counts $why
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-# So is every net whose pins changed: a new net, or one that a new buffer
-# split or a removed buffer joined, whose old wire no longer fits its pins
-# (GRT-0265 on such a net's old wire otherwise).
-set rewired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [route_eco_pins $net]} continue
-  if {![dict exists $touched $name]} { incr rewired }
-  dict set touched $name $net
-}
-set removed 0
-dict for {name old} $before {
-  if {[$block findInst $name] eq "NULL"} { incr removed }
-}
-puts "ROUTE_ECO: $rewired more nets with changed pins"
-
-puts "ROUTE_ECO cells: [dict get $counts new] new, [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts swapped] threshold swaps, $removed removed; [dict size $touched] nets to route again"
-
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ROUTE_ECO: wires of $destroyed nets removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 
 set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
@@ -192,9 +43,9 @@ set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maz
 # later iterations without clearing them (8 in the last try before this
 # change, runs/l2pc_clock_lanes.rst). It stops after ECO_DRT_END_ITERATION
 # iterations (20 unless set; DETAILED_ROUTE_END_ITERATION, the full route's
-# setting, is not read here), the nets named in the violations that remain
-# lose their wires, keeping their guides, and it runs again, up to
-# ECO_DRT_PASSES times (3 unless set).
+# setting, is not read here); with violations left, the database is written
+# and the next pass, in a new session, routes their nets again, up to
+# ECO_DRT_PASSES passes (3 unless set).
 set end_iteration [expr {[env_var_exists_and_non_empty ECO_DRT_END_ITERATION] ? $::env(ECO_DRT_END_ITERATION) : 20}]
 set passes [expr {[env_var_exists_and_non_empty ECO_DRT_PASSES] ? $::env(ECO_DRT_PASSES) : 3}]
 lappend arguments -droute_end_iter $end_iteration
@@ -260,21 +111,331 @@ proc route_eco_violation_nets {report} {
   return [dict values $nets]
 }
 
-for {set pass 1} {1} {incr pass} {
-  route_eco_detailed $arguments
-  if {![design_is_routed]} { error "route_eco: the design has unrouted nets" }
-  set markers [detailed_route_num_drvs]
-  puts "ROUTE_ECO: $markers routing violations after pass $pass of the detailed router"
-  if {$markers == 0 || $pass >= $passes} break
+# A pass after the first runs in a session of its own (ECO_RESUME=1) on
+# 5_route_eco_drt.odb, which the pass before wrote with its kept wires
+# still FIXED. The router keeps its own copy of the design from one
+# detailed_route to the next in a session: there a net whose FIXED wire was
+# removed stayed fixed to it and was left unrouted, and a removed wire's
+# violations came back at the same spots (run part_eco_fixed1).
+# The nets named in the pass's violations lose their wires and are routed
+# again from their guides, which the database keeps. Kept wires without a
+# non-default rule whose M1, M2 or M3 shapes lie within ECO_PASS_HALO um
+# (0.2 unless set) of a violation are written ROUTED, so that the router
+# may move them there; the clock tree's wires with a rule stay FIXED.
+proc route_eco_violation_boxes {report} {
+  set file [open $report]
+  set boxes {}
+  foreach line [split [read $file] "\n"] {
+    if {![string match "*bbox =*" $line]} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x1 y1 x2 y2]} {
+      close $file
+      error "route_eco: unread box line in $report: $line"
+    }
+    lappend boxes [list $x1 $y1 $x2 $y2]
+  }
+  close $file
+  return $boxes
+}
+
+set pass_file $::env(RESULTS_DIR)/5_route_eco_pass.txt
+set resume [expr {[env_var_exists_and_non_empty ECO_RESUME] && $::env(ECO_RESUME)}]
+if {$resume} {
+  if {![file readable $pass_file]} { error "route_eco: ECO_RESUME set without $pass_file" }
+  set file [open $pass_file]
+  set pass [string trim [read $file]]
+  close $file
+  if {![string is integer -strict $pass] || $pass < 2} { error "route_eco: $pass_file reads '$pass'" }
+  load_design 5_route_eco_drt.odb 5_route.sdc
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
   set nets [route_eco_violation_nets $drc_report]
-  if {![llength $nets]} { error "route_eco: $markers violations name no signal net" }
+  if {![llength $nets]} { error "route_eco: the violations of pass [expr {$pass - 1}] name no signal net" }
+  set named [dict create]
   foreach net $nets {
+    dict set named [$net getName] 1
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "ROUTE_ECO: wires of [llength $nets] nets in the violations removed: [lmap net $nets {$net getName}]"
+  puts "ROUTE_ECO: pass $pass; wires of [llength $nets] nets in the violations removed: [lmap net $nets {$net getName}]"
+  set pass_halo [expr {[env_var_exists_and_non_empty ECO_PASS_HALO] ? $::env(ECO_PASS_HALO) : 0.2}]
+  set dbu [$block getDbUnitsPerMicron]
+  set column [expr {2 * $dbu}]
+  set near_boxes [dict create]
+  foreach box [route_eco_violation_boxes $drc_report] {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {round(($x1 - $pass_halo) * $dbu)}]
+    set y1 [expr {round(($y1 - $pass_halo) * $dbu)}]
+    set x2 [expr {round(($x2 + $pass_halo) * $dbu)}]
+    set y2 [expr {round(($y2 + $pass_halo) * $dbu)}]
+    for {set c [expr {$x1 / $column}]} {$c <= $x2 / $column} {incr c} {
+      dict lappend near_boxes $c [list $x1 $y1 $x2 $y2]
+    }
+  }
+  set opened {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || "FIXED" ni [wire_types $wire]} continue
+    if {[route_eco_on_cells [wire_boxes $wire {M1 M2 M3}] $near_boxes $column]} {
+      wire_set_type $net ROUTED
+      lappend opened [$net getName]
+    }
+  }
+  puts "ROUTE_ECO: [llength $opened] kept wires within $pass_halo um of the violations written ROUTED: $opened"
+} else {
+  set pass 1
+  load_design 5_route.odb 5_route.sdc
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+
+  set ::clock_tree_built 1
+  source $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef }
+  # Every unchanged net keeps its extracted parasitics. The resizer times the
+  # nets that it changes by wire-load models (EST-0027), which give them no
+  # wire, so its figures are optimistic on those nets. With the placement as
+  # the source instead (est::set_parasitics_src placement), two tries came out
+  # 75 ps worse on the partition's outputs after extraction, each output's
+  # inverter beside its port buffer (runs/l2pc_route_s7.rst).
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
+
+  # The clock lanes' straight wires (forward_route.tcl) and their buffers stay.
+  foreach net [$block getNets] {
+    if {[string match *_straight [$net getName]]} { $net setDoNotTouch 1 }
+  }
+
+  proc route_eco_figures {label} {
+    set block [ord::get_db_block]
+    set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+    set hold  [expr {1e12 * [sta::worst_slack_cmd min]}]
+    set tns   [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+    set slews [sta::max_slew_violation_count]
+    set caps  [sta::max_capacitance_violation_count]
+    puts [format "ROUTE_ECO %s: setup %.1f ps (TNS %.1f), hold %.1f ps, slew misses %d, capacitance misses %d, cells %d" \
+      $label $setup $tns $hold $slews $caps [llength [$block getInsts]]]
+  }
+  route_eco_figures before
+
+  # Each net's pins, and each instance's master and place, before the repairs
+  proc route_eco_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    lsort $pins
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set pins_before [$net getName] [route_eco_pins $net] }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  # The guides of the global-route stage give the router its starting routes.
+  # They name the nets as the router did, before eco.tcl renamed some apart
+  # from their instances (net_names.tcl); those names are mapped alike.
+  proc route_eco_guides {} {
+    set block [ord::get_db_block]
+    set in  [open $::env(RESULTS_DIR)/route.guide]
+    set out [open $::env(RESULTS_DIR)/route_eco.guide w]
+    set name_next 1
+    set mapped 0
+    while {[gets $in line] >= 0} {
+      if {$name_next} {
+        if {[$block findNet $line] eq "NULL"} {
+          set renamed [regsub -all {[^A-Za-z0-9_]} $line _]_net
+          if {[$block findNet $renamed] eq "NULL"} { error "route_eco: guides name net $line, which is not in the database" }
+          set line $renamed
+          incr mapped
+        }
+        set name_next 0
+      } elseif {$line eq ")"} {
+        set name_next 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    puts "ROUTE_ECO: guides of $mapped renamed nets mapped"
+  }
+  source $::env(FASTROUTE_TCL)
+  route_eco_guides
+  read_guides $::env(RESULTS_DIR)/route_eco.guide
+  remove_fillers
+  global_route -start_incremental
+
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  route_eco_figures "after repair_design"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  route_eco_figures "after repair_timing -setup"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  route_eco_figures "after repair_timing -hold"
+  if {[env_var_exists_and_non_empty ECO_DRY_RUN]} {
+    puts "ROUTE_ECO: dry run, nothing written"
+    exit
+  }
+
+  # Legalise the new and changed cells only; every other cell is locked.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # Nets to route again: every net on a new instance, on one that moved, or on
+  # one whose master changed other than by threshold flavour
+  proc route_eco_root {master} { regsub {_ASAP7_75t_(L|SL|R)$} $master {} }
+  set touched [dict create]
+  set counts [dict create new 0 moved 0 resized 0 swapped 0]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      set why new
+    } else {
+      lassign [dict get $before $name] old_master old_location old_orient
+      if {$old_location ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
+        set why moved
+      } elseif {[route_eco_root $old_master] ne [route_eco_root $master]} {
+        set why resized
+      } elseif {$old_master ne $master} {
+        dict incr counts swapped
+        continue
+      } else {
+        continue
+      }
+    }
+    dict incr counts $why
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  # So is every net whose pins changed: a new net, or one that a new buffer
+  # split or a removed buffer joined, whose old wire no longer fits its pins
+  # (GRT-0265 on such a net's old wire otherwise).
+  set rewired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [route_eco_pins $net]} continue
+    if {![dict exists $touched $name]} { incr rewired }
+    dict set touched $name $net
+  }
+  set removed 0
+  dict for {name old} $before {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+  }
+  puts "ROUTE_ECO: $rewired more nets with changed pins"
+
+  puts "ROUTE_ECO cells: [dict get $counts new] new, [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts swapped] threshold swaps, $removed removed; [dict size $touched] nets to route again"
+
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ROUTE_ECO: wires of $destroyed nets removed"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+
+  # The kept wires are written FIXED for the detailed router (wire_type.tcl),
+  # so that it routes the new wires around them and never rips one up. With
+  # every wire open to it (runs part_eco_lanes7 and part_eco_lanes8), its
+  # repair iterations tore up clock-tree wires beside the new wires: their
+  # non-default rule's double spacing then found no room beside the M2
+  # supply rails, and the same dozen violations came back in each pass.
+  # A kept wire whose M1, M2 or M3 shapes lie on a new, moved or resized
+  # cell, within ECO_FIX_HALO um (0 unless set), stays ROUTED: it can block
+  # the access to the cell's pins, and the router may move it.
+  set halo [expr {[env_var_exists_and_non_empty ECO_FIX_HALO] ? $::env(ECO_FIX_HALO) : 0}]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo_dbu [expr {round($halo * $dbu)}]
+  set column [expr {2 * $dbu}]
+  set cell_boxes [dict create]
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isFiller]} continue
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] old_master old_location old_orient
+      if {$old_location eq [$inst getLocation] && $old_orient eq [$inst getOrient]
+          && [route_eco_root $old_master] eq [route_eco_root [[$inst getMaster] getName]]} continue
+    }
+    incr changed_cells
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $halo_dbu}]
+    set y1 [expr {[$box yMin] - $halo_dbu}]
+    set x2 [expr {[$box xMax] + $halo_dbu}]
+    set y2 [expr {[$box yMax] + $halo_dbu}]
+    for {set c [expr {$x1 / $column}]} {$c <= $x2 / $column} {incr c} {
+      dict lappend cell_boxes $c [list $x1 $y1 $x2 $y2]
+    }
+  }
+  set fixed {}
+  set open_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[route_eco_on_cells [wire_boxes $wire {M1 M2 M3}] $cell_boxes $column]} {
+      lappend open_nets [$net getName]
+      continue
+    }
+    wire_set_type $net FIXED
+    lappend fixed $net
+  }
+  puts "ROUTE_ECO: [llength $fixed] kept wires written FIXED; [llength $open_nets] kept wires on the $changed_cells new, moved or resized cells (halo $halo um) stay ROUTED: $open_nets"
+
 }
-if {$markers > 0} { error "route_eco: $markers routing violations remain" }
+
+route_eco_detailed $arguments
+if {![design_is_routed]} { error "route_eco: the design has unrouted nets after pass $pass" }
+set markers [detailed_route_num_drvs]
+puts "ROUTE_ECO: $markers routing violations after pass $pass of the detailed router"
+if {$markers > 0} {
+  if {$pass >= $passes} { error "route_eco: $markers routing violations remain after pass $pass" }
+  # The next pass, in a session of its own (flow/part.mk runs it while
+  # the pass file exists)
+  write_db $::env(RESULTS_DIR)/5_route_eco_drt.odb
+  set file [open $pass_file w]
+  puts $file [expr {$pass + 1}]
+  close $file
+  puts "ROUTE_ECO: 5_route_eco_drt.odb written for pass [expr {$pass + 1}]"
+  exit
+}
+file delete -force $pass_file
+
+# The kept wires are ROUTED again, as the full route wrote them. A wire
+# that a later pass removed has been routed anew and is ROUTED already.
+set restored 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { error "route_eco: net [$net getName] has no wire" }
+    continue
+  }
+  if {"FIXED" in [wire_types [$net getWire]]} {
+    wire_set_type $net ROUTED
+    incr restored
+  }
+}
+puts "ROUTE_ECO: $restored wires written ROUTED again"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

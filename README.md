@@ -151,10 +151,18 @@ Open, in the order of the next work:
   with 15 on the same nets, the gated clock root nets of `u_queue` with
   the tree's double-spacing rule beside the M2 rails (run
   `part_eco_lanes7`); also routing every net within 0.5 um of them again
-  ended worse and was reverted (run `part_eco_lanes8`). The ECO stage has
-  not reached zero violations, so the partition's final and view stages,
-  and everything after them, wait on it (`runs/l2pc_clock_lanes.rst`,
-  section 7). An ECO iteration cost about as much as one of the full
+  ended worse and was reverted (run `part_eco_lanes8`). The router had
+  been tearing up kept wires, the tree's among them, beside the new ones.
+  From the commit after b9cdeb0 the ECO writes the kept wires `FIXED` for
+  the router (`flow/common/wire_type.tcl`, checked by `make
+  wire-type-cases`): pass 1 then went through 1,585, 149, 90, 13 and 4
+  violations, all of them shorts between signal nets (run
+  `part_eco_fixed1`). Its second pass, in the same session, left two nets
+  unrouted, since the router keeps its own copy of the design between
+  calls, so each pass after the first now runs in a session of its own.
+  The ECO stage has not yet reached zero violations in a run that ended,
+  so the partition's final and view stages, and everything after them,
+  wait on it (`runs/l2pc_clock_lanes.rst`, sections 7 and 8). An ECO iteration cost about as much as one of the full
   route; a profile of the router points to the set-up of every worker of
   the die in each iteration, though half its samples had no symbol.
 - The top of runs `route_s6` and `route_s7` was built from the clock tree
@@ -200,7 +208,7 @@ The project needs the machine's installed tools and no others:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function sign-off of both levels with mutants and coverage, the four-state reset check, the partition through placement with its floorplan check, early sign-off of both levels; `.ci/run` installs what it needs and calls it |
+| `make ci` | the test command: function sign-off of both levels with mutants and coverage, the four-state reset check, the IR verdict and wire-type cases, the partition through placement with its floorplan check, early sign-off of both levels; `.ci/run` installs what it needs and calls it |
 | `make model` | builds and checks the two Murphi models |
 | `make reset-check` | the four-state simulation in Icarus in which no control output of the top may be unknown after reset |
 | `make part-place` ... `make part-abstract` | the partition flow by stage, to GDS and the views of three corners |
