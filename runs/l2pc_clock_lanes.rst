@@ -345,10 +345,22 @@ on a copy of the routed database with every wire written ``FIXED`` and
 the report of pass 1: it removed the five named nets found there and
 opened 143 kept wires at 0.5 um.
 
-Run ``part_eco_fixed2`` (the same command with this change, from 18:47)
-repeated pass 1 with the same counts (1,585, 149, 90 and 13 violations
-after its first four iterations). It was still running when this section
-was written.
+Run ``part_eco_fixed2`` (the same command with this change, from 18:47):
+
+* Pass 1 as in run ``part_eco_fixed1``, to the last digit: 1,585, 149,
+  90, 13 and 4 violations; the stage wrote ``5_route_eco_drt.odb`` at
+  20:22, 1 h 35 min after its start.
+* Pass 2, in a new session, removed the wires of the seven named nets and
+  opened 36 kept wires within 0.2 um; it went through 238, 31, 4, 3 and
+  3 violations and ended at 21:17, with every net routed. All three left
+  are M2 shorts of one new net, ``net7522``, the output of the slew
+  repair's ``load_slew7688`` (``BUFx6f``), which drives 22 inputs over
+  about 42 um by 16 um, against a gated clock net of ``u_queue`` and two
+  signal nets near y = 88.5 to 88.9 um. In pass 1 the same net had two of
+  the four shorts.
+* Pass 3 removed the wires of the four named nets and opened 17 kept
+  wires; it was running when this was written. The stage allows four
+  passes (``ECO_DRT_PASSES``).
 
 9. Open
 =======

@@ -62,3 +62,4 @@ part_eco_lanes6,2026-12-23,l2pc_part,ff311ca (make part-eco on 7 threads on a co
 part_eco_lanes7,2026-12-23,l2pc_part,"ff311ca (make part-eco PART_CORES=14 on the routed database of part_route_lanes4, alone on the machine)",route (stopped),,,,,15,,,same swaps and repair estimates as part_eco_lanes5; pass 1 1931 446 382 32 14 violations in 1 h 26 min; pass 2 (12 nets rerouted) 295 61 35 15 15 in 47 min on the same nets and spots (gated clock root nets of u_queue with the tree's double-spacing rule beside M2 rails); stopped at 10:33; record l2pc_clock_lanes
 part_eco_lanes8,2026-12-23,l2pc_part,d16a8fe (make part-eco PART_CORES=14; passes after the first reroute nets within 0.5 um of each violation and drop the tree rule on the violations' nets),route (stopped),,,,,830,,,"pass 1 as part_eco_lanes7 (14 violations); pass 2 (184 nets rerouted, rule off 5 clock nets) 2688 550 387 112 63 in 1 h 23 min; pass 3 (400 nets) 5777 1212 830; stopped at 14:20 as not converging; change reverted; record l2pc_clock_lanes"
 part_eco_fixed1,2026-12-23,l2pc_part,"b9cdeb0 with the kept wires written FIXED for the router (make part-eco PART_CORES=14, alone on the machine)",route (failed),,,,,6,,,"same swaps and repair estimates as part_eco_lanes7; 30,176 kept wires FIXED, 496 on changed cells ROUTED; pass 1 1585 149 90 13 4 violations (shorts between signal nets) in 1 h 13 min; pass 2 in the same session 196 32 11 6 6, then two nets without wire (kept nets whose FIXED wire it removed), stage stopped; record l2pc_clock_lanes"
+part_eco_fixed2,2026-12-23,l2pc_part,"cc64d79 (make part-eco PART_CORES=14, alone on the machine beside CI)",route (running),,,,,3,,,"pass 1 as part_eco_fixed1 (1585 149 90 13 4) in 1 h 35 min with the repairs; pass 2 in its own session 238 31 4 3 3 in 55 min, every net routed, the 3 left all M2 shorts of net7522 (slew buffer load_slew7688 driving 22 inputs); pass 3 running at the time of the record; record l2pc_clock_lanes"

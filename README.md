@@ -160,6 +160,8 @@ Open, in the order of the next work:
   `part_eco_fixed1`). Its second pass, in the same session, left two nets
   unrouted, since the router keeps its own copy of the design between
   calls, so each pass after the first now runs in a session of its own.
+  So run, pass 2 ended at 3 violations, all of them shorts of one new net
+  of the slew repair that drives 22 inputs (run `part_eco_fixed2`).
   The ECO stage has not yet reached zero violations in a run that ended,
   so the partition's final and view stages, and everything after them,
   wait on it (`runs/l2pc_clock_lanes.rst`, sections 7 and 8). An ECO iteration cost about as much as one of the full
