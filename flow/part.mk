@@ -120,9 +120,12 @@ $(PART_STAMPS)/route.%: $(PART_STAMPS)/grt.$(PART_GRT_KEY)
 # part_eco_lanes8) and was reverted. Neither has reached zero. In both,
 # the router's repair iterations had torn up kept clock-tree wires; the
 # kept wires are now written FIXED for the router (flow/common/wire_type.tcl),
-# so that only the new wires move.
+# so that only the new wires move. So run, the passes went from 4 to 3 to 2
+# violations, all on one new net of the slew repair and its neighbours (run
+# part_eco_fixed2), and the run ended with its fourth pass; up to six are
+# allowed now.
 PART_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
-                   ECO_DRT_END_ITERATION=4 ECO_DRT_PASSES=4
+                   ECO_DRT_END_ITERATION=4 ECO_DRT_PASSES=6
 define part_route_eco
 	rm -f $(PART_RESULTS)/5_route_eco_pass.txt $(PART_RESULTS)/5_route_eco_drt.odb
 	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco \

@@ -23,14 +23,32 @@
 # nothing, to judge them.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] wire_type.tcl]
-proc route_eco_on_cells {boxes cell_boxes column} {
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
+
+# Boxes kept by layer in columns of 2 um, so that each box of a wire is
+# tested only against the boxes of its own layer and columns. route_eco_bin
+# adds a box (database units) on the named layers; route_eco_touches tells
+# whether any box of a wire meets one of them.
+proc route_eco_bin {bins_name layers box} {
+  upvar 1 $bins_name bins
+  set column [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  lassign $box x1 y1 x2 y2
+  foreach layer $layers {
     for {set c [expr {$x1 / $column}]} {$c <= $x2 / $column} {incr c} {
-      if {![dict exists $cell_boxes $c]} continue
-      foreach cell [dict get $cell_boxes $c] {
-        lassign $cell cx1 cy1 cx2 cy2
-        if {$x1 <= $cx2 && $x2 >= $cx1 && $y1 <= $cy2 && $y2 >= $cy1} { return 1 }
+      dict lappend bins [list $layer $c] $box
+    }
+  }
+}
+proc route_eco_touches {wire bins} {
+  set column [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  dict for {layer boxes} [wire_layer_boxes $wire] {
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      for {set c [expr {$x1 / $column}]} {$c <= $x2 / $column} {incr c} {
+        if {![dict exists $bins [list $layer $c]]} continue
+        foreach other [dict get $bins [list $layer $c]] {
+          lassign $other ox1 oy1 ox2 oy2
+          if {$x1 <= $ox2 && $x2 >= $ox1 && $y1 <= $oy2 && $y2 >= $oy1} { return 1 }
+        }
       }
     }
   }
@@ -119,22 +137,50 @@ proc route_eco_violation_nets {report} {
 # violations came back at the same spots (run part_eco_fixed1).
 # The nets named in the pass's violations lose their wires and are routed
 # again from their guides, which the database keeps. Kept wires without a
-# non-default rule whose M1, M2 or M3 shapes lie within ECO_PASS_HALO um
-# (0.2 unless set) of a violation are written ROUTED, so that the router
-# may move them there; the clock tree's wires with a rule stay FIXED.
+# non-default rule that lie within ECO_PASS_HALO um (0.2 unless set) of a
+# violation, on its layer or a routing layer next to it, are written
+# ROUTED, so that the router may move them there; the clock tree's wires
+# with a rule stay FIXED. (Up to commit 45b9c95 only the wires' M1 to M3
+# shapes were compared, which left the M5 neighbours of two M5 shorts
+# FIXED in pass 3 of run part_eco_fixed2.)
+# Each violation as {layer x1 y1 x2 y2}, in microns
 proc route_eco_violation_boxes {report} {
   set file [open $report]
   set boxes {}
   foreach line [split [read $file] "\n"] {
     if {![string match "*bbox =*" $line]} continue
-    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x1 y1 x2 y2]} {
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line match x1 y1 x2 y2 layer]} {
       close $file
       error "route_eco: unread box line in $report: $line"
     }
-    lappend boxes [list $x1 $y1 $x2 $y2]
+    lappend boxes [list $layer $x1 $y1 $x2 $y2]
   }
   close $file
   return $boxes
+}
+
+# The routing layers next to a violation on the named layer: for a routing
+# layer, itself and the routing layers below and above; for a cut layer,
+# the two that it joins
+proc route_eco_near_layers {name} {
+  set tech [[ord::get_db] getTech]
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} { error "route_eco: the violation report names layer $name, which the technology lacks" }
+  set near {}
+  if {[$layer getType] eq "ROUTING"} {
+    lappend near $name
+    foreach cut [list [$layer getLowerLayer] [$layer getUpperLayer]] {
+      if {$cut eq "NULL"} continue
+      set next [expr {$cut eq [$layer getLowerLayer] ? [$cut getLowerLayer] : [$cut getUpperLayer]}]
+      if {$next ne "NULL" && [$next getType] eq "ROUTING"} { lappend near [$next getName] }
+    }
+  } else {
+    foreach next [list [$layer getLowerLayer] [$layer getUpperLayer]] {
+      if {$next ne "NULL" && [$next getType] eq "ROUTING"} { lappend near [$next getName] }
+    }
+  }
+  if {![llength $near]} { error "route_eco: no routing layer next to $name" }
+  return $near
 }
 
 set pass_file $::env(RESULTS_DIR)/5_route_eco_pass.txt
@@ -146,38 +192,29 @@ if {$resume} {
   close $file
   if {![string is integer -strict $pass] || $pass < 2} { error "route_eco: $pass_file reads '$pass'" }
   load_design 5_route_eco_drt.odb 5_route.sdc
-  set db    [ord::get_db]
   set block [ord::get_db_block]
-  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
   set nets [route_eco_violation_nets $drc_report]
   if {![llength $nets]} { error "route_eco: the violations of pass [expr {$pass - 1}] name no signal net" }
-  set named [dict create]
   foreach net $nets {
-    dict set named [$net getName] 1
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   puts "ROUTE_ECO: pass $pass; wires of [llength $nets] nets in the violations removed: [lmap net $nets {$net getName}]"
   set pass_halo [expr {[env_var_exists_and_non_empty ECO_PASS_HALO] ? $::env(ECO_PASS_HALO) : 0.2}]
   set dbu [$block getDbUnitsPerMicron]
-  set column [expr {2 * $dbu}]
   set near_boxes [dict create]
   foreach box [route_eco_violation_boxes $drc_report] {
-    lassign $box x1 y1 x2 y2
-    set x1 [expr {round(($x1 - $pass_halo) * $dbu)}]
-    set y1 [expr {round(($y1 - $pass_halo) * $dbu)}]
-    set x2 [expr {round(($x2 + $pass_halo) * $dbu)}]
-    set y2 [expr {round(($y2 + $pass_halo) * $dbu)}]
-    for {set c [expr {$x1 / $column}]} {$c <= $x2 / $column} {incr c} {
-      dict lappend near_boxes $c [list $x1 $y1 $x2 $y2]
-    }
+    lassign $box layer x1 y1 x2 y2
+    route_eco_bin near_boxes [route_eco_near_layers $layer] [list \
+      [expr {round(($x1 - $pass_halo) * $dbu)}] [expr {round(($y1 - $pass_halo) * $dbu)}] \
+      [expr {round(($x2 + $pass_halo) * $dbu)}] [expr {round(($y2 + $pass_halo) * $dbu)}]]
   }
   set opened {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
     set wire [$net getWire]
     if {$wire eq "NULL" || "FIXED" ni [wire_types $wire]} continue
-    if {[route_eco_on_cells [wire_boxes $wire {M1 M2 M3}] $near_boxes $column]} {
+    if {[route_eco_touches $wire $near_boxes]} {
       wire_set_type $net ROUTED
       lappend opened [$net getName]
     }
@@ -299,6 +336,7 @@ if {$resume} {
   # one whose master changed other than by threshold flavour
   proc route_eco_root {master} { regsub {_ASAP7_75t_(L|SL|R)$} $master {} }
   set touched [dict create]
+  set changed {}
   set counts [dict create new 0 moved 0 resized 0 swapped 0]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -319,6 +357,7 @@ if {$resume} {
       }
     }
     dict incr counts $why
+    lappend changed $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -364,28 +403,12 @@ if {$resume} {
   # cell, within ECO_FIX_HALO um (0 unless set), stays ROUTED: it can block
   # the access to the cell's pins, and the router may move it.
   set halo [expr {[env_var_exists_and_non_empty ECO_FIX_HALO] ? $::env(ECO_FIX_HALO) : 0}]
-  set dbu [$block getDbUnitsPerMicron]
-  set halo_dbu [expr {round($halo * $dbu)}]
-  set column [expr {2 * $dbu}]
+  set halo_dbu [expr {round($halo * [$block getDbUnitsPerMicron])}]
   set cell_boxes [dict create]
-  set changed_cells 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isFiller]} continue
-    if {[dict exists $before $name]} {
-      lassign [dict get $before $name] old_master old_location old_orient
-      if {$old_location eq [$inst getLocation] && $old_orient eq [$inst getOrient]
-          && [route_eco_root $old_master] eq [route_eco_root [[$inst getMaster] getName]]} continue
-    }
-    incr changed_cells
+  foreach inst $changed {
     set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - $halo_dbu}]
-    set y1 [expr {[$box yMin] - $halo_dbu}]
-    set x2 [expr {[$box xMax] + $halo_dbu}]
-    set y2 [expr {[$box yMax] + $halo_dbu}]
-    for {set c [expr {$x1 / $column}]} {$c <= $x2 / $column} {incr c} {
-      dict lappend cell_boxes $c [list $x1 $y1 $x2 $y2]
-    }
+    route_eco_bin cell_boxes {M1 M2 M3} [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+      [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
   }
   set fixed {}
   set open_nets {}
@@ -393,14 +416,14 @@ if {$resume} {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    if {[route_eco_on_cells [wire_boxes $wire {M1 M2 M3}] $cell_boxes $column]} {
+    if {[route_eco_touches $wire $cell_boxes]} {
       lappend open_nets [$net getName]
       continue
     }
     wire_set_type $net FIXED
     lappend fixed $net
   }
-  puts "ROUTE_ECO: [llength $fixed] kept wires written FIXED; [llength $open_nets] kept wires on the $changed_cells new, moved or resized cells (halo $halo um) stay ROUTED: $open_nets"
+  puts "ROUTE_ECO: [llength $fixed] kept wires written FIXED; [llength $open_nets] kept wires on the [llength $changed] new, moved or resized cells (halo $halo um) stay ROUTED: $open_nets"
 
 }
 

@@ -2,7 +2,8 @@
 # wire_type_test.tcl : flow/common/wire_type.tcl on a wire drawn here
 # ---------------------------------------------------------------------------
 # Draws one net's wire in an empty block on the kit's technology (paths,
-# a via, a junction, a short, a virtual wire, a patch rectangle and an extended end), writes it FIXED
+# a via, a junction, a short, a virtual wire, a patch rectangle, an extended
+# end and a path with a non-default rule), writes it FIXED
 # and ROUTED again, and checks that each operation came back unchanged. Then
 # it feeds the comparison a wire that was changed on purpose and a list that
 # names the wrong type, and passes only when both stop with their errors.
@@ -20,6 +21,11 @@ set wire [odb::dbWire_create $net]
 set m2 [$tech findLayer M2]
 set m3 [$tech findLayer M3]
 set via [$tech findVia VIA23]
+# A non-default rule on M2, as the clock tree's root nets carry
+set ndr [odb::dbTechNonDefaultRule_create $block double_m2]
+set rule [odb::dbTechLayerRule_create $ndr $m2]
+$rule setWidth 36
+$rule setSpacing 36
 
 set enc [wire_encoder]
 $enc begin $wire
@@ -38,11 +44,14 @@ $enc addPoint 3000 6000
 $enc newPath $m2 ROUTED
 $enc addPoint 5000 1000
 $enc addRect -20 -9 20 9
+$enc newPath $m2 ROUTED $rule
+$enc addPoint 7000 1000
+$enc addPoint 9000 1000
 $enc end
 
 set ops [wire_ops $wire]
 puts "wire_type_test: [llength $ops] operations: $ops"
-foreach op {0 1 2 3 4 5 7 8} {
+foreach op {0 1 2 3 4 5 7 8 11} {
   if {[lsearch -index 0 $ops $op] < 0} { error "wire_type_test: the drawn wire has no operation $op" }
 }
 if {[lsort -unique [wire_types $wire]] ne "ROUTED"} { error "wire_type_test: the drawn wire is not ROUTED" }
@@ -57,6 +66,12 @@ set boxes [wire_boxes $wire {M2}]
 puts "wire_type_test: M2 boxes $boxes"
 if {[lsearch -exact $boxes {1000 1000 3000 1000}] < 0 || [lsearch -exact $boxes {3000 1000 5000 1000}] >= 0} {
   error "wire_type_test: wire_boxes gave $boxes"
+}
+# The via counts on M3 too, and the M3 segment from it
+set boxes [dict get [wire_layer_boxes $wire] M3]
+puts "wire_type_test: M3 boxes $boxes"
+if {[lsearch -exact $boxes {3000 1000 3000 1000}] < 0 || [lsearch -exact $boxes {3000 1000 3000 4000}] < 0} {
+  error "wire_type_test: wire_layer_boxes gave $boxes on M3"
 }
 
 # Bad inputs: a shape changed after the operations were read, and a type
