@@ -105,9 +105,10 @@ $(PART_STAMPS)/route.%: $(PART_STAMPS)/grt.$(PART_GRT_KEY)
 
 # SLVT swaps on the routed database's failing setup paths, against
 # extracted parasitics (flow/common/eco.tcl), then repair of slew,
-# capacitance, setup and hold with new and resized cells, whose nets are
-# routed again among the unchanged wires (flow/common/route_eco.tcl)
-# The detailed router's first four iterations (0 to 3) run on every thread;
+# capacitance, setup and hold with new and resized cells, after which the
+# block is routed again (flow/common/route_eco.tcl).
+# Before, only the changed nets were routed again among the unchanged
+# wires, in passes. The detailed router's first four iterations (0 to 3) run on every thread;
 # from the fifth ('guides tiles' iterations) it ran on about one, 28 to 32
 # minutes an iteration on the slow machine, and stayed at 8 violations. So
 # each pass ends with iteration 4 (the router counts from 0, and the last
@@ -119,13 +120,15 @@ $(PART_STAMPS)/route.%: $(PART_STAMPS)/grt.$(PART_GRT_KEY)
 # the violations' nets, ended worse (63, then diverging; run
 # part_eco_lanes8) and was reverted. Neither has reached zero. In both,
 # the router's repair iterations had torn up kept clock-tree wires; the
-# kept wires are now written FIXED for the router (flow/common/wire_type.tcl),
+# kept wires were then written FIXED for the router (flow/common/wire_type.tcl),
 # so that only the new wires move. So run, the passes went from 4 to 3 to 2
 # violations, all on one new net of the slew repair and its neighbours (run
-# part_eco_fixed2), and the run ended with its fourth pass; up to six are
-# allowed now.
+# part_eco_fixed2), each pass costing about as much as a full route. The
+# ECO now routes the whole block again from its global routes
+# (ECO_DRT_MODE=full), as the route stage does, which has ended at zero
+# violations in every run.
 PART_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
-                   ECO_DRT_END_ITERATION=4 ECO_DRT_PASSES=6
+                   ECO_DRT_MODE=full
 define part_route_eco
 	rm -f $(PART_RESULTS)/5_route_eco_pass.txt $(PART_RESULTS)/5_route_eco_drt.odb
 	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco \

@@ -10,12 +10,14 @@
 #   2. repair_timing for setup, then for hold, on the extracted delays;
 #   3. the new and changed cells legalised with every other cell locked;
 #   4. the nets whose pins were added, moved or changed in shape lose their
-#      wires, are routed globally again from the stage's guides, and the
-#      detailed router routes them among the unchanged wires, which it
-#      takes as FIXED (wire_type.tcl) unless they lie on a changed cell;
-#   5. with violations left, 5_route_eco_drt.odb and the pass file
-#      5_route_eco_pass.txt are written, and the next pass runs in a session
-#      of its own (ECO_RESUME=1, below);
+#      wires and are routed globally again from the stage's guides;
+#   5. ECO_DRT_MODE=full (below): every signal wire is removed and the
+#      detailed router routes the whole block from the global routes;
+#      incremental: it routes the nets of step 4 among the unchanged wires,
+#      which it takes as FIXED (wire_type.tcl) unless they lie on a changed
+#      cell, and with violations left, 5_route_eco_drt.odb and the pass
+#      file 5_route_eco_pass.txt are written, and the next pass runs in a
+#      session of its own (ECO_RESUME=1, below);
 #   6. the kept wires written ROUTED again, fill cells again, supplies
 #      connected, 5_route.odb written.
 # A threshold swap keeps the footprint and pins, so its nets keep their wires
@@ -57,16 +59,36 @@ proc route_eco_touches {wire bins} {
 
 set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
-# Among the kept wires the router can stay at a few violations through its
-# later iterations without clearing them (8 in the last try before this
-# change, runs/l2pc_clock_lanes.rst). It stops after ECO_DRT_END_ITERATION
-# iterations (20 unless set; DETAILED_ROUTE_END_ITERATION, the full route's
-# setting, is not read here); with violations left, the database is written
-# and the next pass, in a new session, routes their nets again, up to
-# ECO_DRT_PASSES passes (3 unless set).
-set end_iteration [expr {[env_var_exists_and_non_empty ECO_DRT_END_ITERATION] ? $::env(ECO_DRT_END_ITERATION) : 20}]
-set passes [expr {[env_var_exists_and_non_empty ECO_DRT_PASSES] ? $::env(ECO_DRT_PASSES) : 3}]
-lappend arguments -droute_end_iter $end_iteration
+# ECO_DRT_MODE chooses how the detailed router takes the repairs:
+#   incremental (unless set): the nets of the new and changed cells are
+#     routed among the kept wires, which are written FIXED. Among them the
+#     router can stay at a few violations through its later iterations
+#     without clearing them. It stops after ECO_DRT_END_ITERATION
+#     iterations (20 unless set); with violations left, the database is
+#     written and the next pass, in a new session, routes their nets again,
+#     up to ECO_DRT_PASSES passes (3 unless set).
+#   full: every signal wire is removed and the whole block is routed again
+#     from the global routes, the kept nets' and the new ones', with the
+#     flow's own DETAILED_ROUTE_END_ITERATION, as the route stage routed it
+#     (the kit's technology has no antenna rules, so that stage's antenna
+#     repair is not repeated); violations left are an error. In
+#     incremental mode each of the router's iterations cost about as much
+#     as one of the full route, and the passes went from 4 to 3 to 2
+#     violations without reaching zero (run part_eco_fixed2), while the full
+#     route has ended at zero in every run.
+set mode [expr {[env_var_exists_and_non_empty ECO_DRT_MODE] ? $::env(ECO_DRT_MODE) : "incremental"}]
+if {$mode eq "full"} {
+  set passes 1
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+} elseif {$mode eq "incremental"} {
+  set end_iteration [expr {[env_var_exists_and_non_empty ECO_DRT_END_ITERATION] ? $::env(ECO_DRT_END_ITERATION) : 20}]
+  set passes [expr {[env_var_exists_and_non_empty ECO_DRT_PASSES] ? $::env(ECO_DRT_PASSES) : 3}]
+  lappend arguments -droute_end_iter $end_iteration
+} else {
+  error "route_eco: ECO_DRT_MODE is '$mode', not incremental or full"
+}
 
 # The router can find no access point on a pin of a net that was not
 # touched, next to a new or moved cell (DRT-1231). That net loses its wire
@@ -191,6 +213,7 @@ if {$resume} {
   set pass [string trim [read $file]]
   close $file
   if {![string is integer -strict $pass] || $pass < 2} { error "route_eco: $pass_file reads '$pass'" }
+  if {$mode ne "incremental"} { error "route_eco: ECO_RESUME is set in $mode mode, which routes in one pass" }
   load_design 5_route_eco_drt.odb 5_route.sdc
   set block [ord::get_db_block]
   set nets [route_eco_violation_nets $drc_report]
@@ -393,38 +416,56 @@ if {$resume} {
   puts "ROUTE_ECO: wires of $destroyed nets removed"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 
-  # The kept wires are written FIXED for the detailed router (wire_type.tcl),
-  # so that it routes the new wires around them and never rips one up. With
-  # every wire open to it (runs part_eco_lanes7 and part_eco_lanes8), its
-  # repair iterations tore up clock-tree wires beside the new wires: their
-  # non-default rule's double spacing then found no room beside the M2
-  # supply rails, and the same dozen violations came back in each pass.
-  # A kept wire whose M1, M2 or M3 shapes lie on a new, moved or resized
-  # cell, within ECO_FIX_HALO um (0 unless set), stays ROUTED: it can block
-  # the access to the cell's pins, and the router may move it.
-  set halo [expr {[env_var_exists_and_non_empty ECO_FIX_HALO] ? $::env(ECO_FIX_HALO) : 0}]
-  set halo_dbu [expr {round($halo * [$block getDbUnitsPerMicron])}]
-  set cell_boxes [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    route_eco_bin cell_boxes {M1 M2 M3} [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
-      [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
-  }
-  set fixed {}
-  set open_nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    if {[route_eco_touches $wire $cell_boxes]} {
-      lappend open_nets [$net getName]
-      continue
+  if {$mode eq "full"} {
+    # Every signal wire goes; each net must have its global route.
+    set removed_wires 0
+    set unguided {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed_wires
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
+      }
     }
-    wire_set_type $net FIXED
-    lappend fixed $net
+    if {[llength $unguided]} { error "route_eco: [llength $unguided] nets have no global route: [lrange $unguided 0 19]" }
+    puts "ROUTE_ECO: full route; wires of $removed_wires nets removed, every net has its global route"
+  } else {
+    # The kept wires are written FIXED for the detailed router (wire_type.tcl),
+    # so that it routes the new wires around them and never rips one up. With
+    # every wire open to it (runs part_eco_lanes7 and part_eco_lanes8), its
+    # repair iterations tore up clock-tree wires beside the new wires: their
+    # non-default rule's double spacing then found no room beside the M2
+    # supply rails, and the same dozen violations came back in each pass.
+    # A kept wire whose M1, M2 or M3 shapes lie on a new, moved or resized
+    # cell, within ECO_FIX_HALO um (0 unless set), stays ROUTED: it can block
+    # the access to the cell's pins, and the router may move it.
+    set halo [expr {[env_var_exists_and_non_empty ECO_FIX_HALO] ? $::env(ECO_FIX_HALO) : 0}]
+    set halo_dbu [expr {round($halo * [$block getDbUnitsPerMicron])}]
+    set cell_boxes [dict create]
+    foreach inst $changed {
+      set box [$inst getBBox]
+      route_eco_bin cell_boxes {M1 M2 M3} [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+        [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+    }
+    set fixed {}
+    set open_nets {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      if {[route_eco_touches $wire $cell_boxes]} {
+        lappend open_nets [$net getName]
+        continue
+      }
+      wire_set_type $net FIXED
+      lappend fixed $net
+    }
+    puts "ROUTE_ECO: [llength $fixed] kept wires written FIXED; [llength $open_nets] kept wires on the [llength $changed] new, moved or resized cells (halo $halo um) stay ROUTED: $open_nets"
   }
-  puts "ROUTE_ECO: [llength $fixed] kept wires written FIXED; [llength $open_nets] kept wires on the [llength $changed] new, moved or resized cells (halo $halo um) stay ROUTED: $open_nets"
-
 }
 
 route_eco_detailed $arguments
