@@ -15,3 +15,10 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+
+# The stock report goes on to save pictures through the GUI, whose clock
+# tree viewer stopped the stage with signal 11 (gui::ClockWidget::populate)
+# on the top with its clock spines, after every result above had been
+# written (run top_final_spine2). The layout pictures come from make
+# pictures, so the session ends here.
+exit
