@@ -359,11 +359,86 @@ Run ``part_eco_fixed2`` (the same command with this change, from 18:47):
   signal nets near y = 88.5 to 88.9 um. In pass 1 the same net had two of
   the four shorts.
 * Pass 3 removed the wires of the four named nets and opened 17 kept
-  wires; it was running when this was written. The stage allows four
-  passes (``ECO_DRT_PASSES``).
+  wires; it went through 220, 40, 18, 4 and 2 violations. Both left are
+  M5 shorts at x = 66.77 um, y = 84.70 to 85.07 um, between ``net7522``
+  and the signal nets ``_24684_`` and ``net3590``. Its neighbours on M5
+  had stayed ``FIXED``, since only the M1 to M3 shapes of kept wires were
+  compared with the violations' boxes.
+* Pass 4, the last that the stage allowed, was running when the session
+  ended; the machine was then replaced and its build folder, with the
+  databases of every pass, was lost. Its outcome is not known.
 
-9. Open
-=======
+9. Rebuild on a new machine, and the ECO routed in full
+=======================================================
+
+The machine was replaced after section 8, and its build folder went with
+it. Both levels were built again from an empty build folder with the
+committed scripts (``make part-tree-views PART_CORES=14``, then
+``make part-route PART_CORES=7`` and ``make top-route TOP_CORES=7`` side by
+side), on a machine about as fast as that of section 4:
+
+* Partition (run ``part_route_lanes5``): synthesis to the tree views in
+  11 min; tree +0.1 / +9.8 ps and global route -139.2 / -26.1 ps, as in
+  run ``part_route_lanes4``; detailed route 1 h 26 min on 7 threads to
+  zero violations (16,317, 3,863, 2,803, 326, 73, 6, 2, 2, 0).
+* Top (run ``top_route_spine2``): tree, offsets and global route as run
+  ``top_cts_spine1`` to the last digit; detailed route 1 h 10 min on 7
+  threads to zero violations, the same counts by iteration as run
+  ``top_route_spine1``. Synthesis to the routed top took 1 h 49 min.
+
+Change to the ECO router (commits c1a1eec and 79f2739). Section 8 had the
+passes among ``FIXED`` kept wires going from 4 to 3 to 2 violations, each
+pass costing about as much as a full route, without reaching zero. Two
+changes:
+
+* A pass after the first now compares the kept wires with each violation
+  on its own layer and the routing layers next to it (M1 to M3 only
+  before, which had left the M5 neighbours of pass 3's two M5 shorts
+  ``FIXED``). Not run yet: the partition no longer uses the passes.
+* ``ECO_DRT_MODE=full``: after the repairs and the incremental global
+  route, every signal wire is removed and the detailed router routes the
+  whole block from the global routes, the kept nets' and the new ones', as
+  the route stage does. ``flow/part.mk`` runs the partition's ECO so.
+  Before the router runs, the stage checks that every net with two or
+  more pins has its global route.
+
+Run ``part_eco_full1`` (``make part-abstract PART_CORES=8``, beside the
+top's route and then beside the trial below):
+
+* SLVT swaps as before (134 cells; -109.9 to -47.0 ps on the extracted
+  wires); repairs as in section 8 (93 new, 4 resized, 8 moved cells; slew
+  misses 100 to 13, setup +2.0 ps and hold +10.0 ps in the resizer's
+  estimate).
+* Full detailed route in 1 h 41 min on 8 threads to zero violations
+  (16,617, 3,938, 2,995, 331, 70, 21, 9, 9, 0), nine iterations, as the
+  route stage took.
+* Final stage: setup -1.5 ps at SS on one endpoint, hold +7.5 ps at FF,
+  30,152 cells, 4,318.2 um2; register clock pins 238.9 to 314.9 ps at SS
+  (mean 257.7) and 142.0 to 204.7 ps at FF (mean 154.7). Final stage and
+  the three views in 5 min.
+
+Run ``top_final_spine2`` (``make top-final TOP_CORES=7`` on the routed
+partition's views): the ECO stage chose 1,068 SLVT swaps (estimate -62.9 to
+-55.4 ps on the extracted wires), and the final report stopped with signal
+11 in the GUI's clock tree viewer (``gui::ClockWidget::populate``), in the
+stock step that saves pictures after every result had been written. The
+top's ``final_finish.tcl`` now ends the session after its own reports
+(commit after 79f2739), and run ``top_final_spine3`` wrote the GDS: setup
+-13.3 ps at SS, hold +5.0 ps at FF in the stage's summary; partition clock
+pins 353.2 to 366.9 ps at SS (spread 13.7 ps) and 219.4 to 247.8 ps at FF
+(spread 28.4 ps).
+
+Trial (scratch, not a stage of the flow): ``route_eco.tcl`` with
+``ECO_DRT_MODE=full`` on a copy of the routed top (run
+``top_route_spine2``), after the threshold swaps chosen against the
+partition's tree views. Its repairs took the slew misses of the estimate
+from 47 to 4 and setup from -21.0 to -8.4 ps, with 62 new, 2 resized and 5
+moved cells, and the full route ended at zero violations after 12
+iterations in 1 h 22 min on 6 threads. The top's ECO stage does not run
+these repairs yet.
+
+10. Open
+========
 
 * The partition's ECO, final and view stages, the top's ECO and final
   stages, and the sign-off runs of both levels had not run on these

@@ -76,3 +76,44 @@ stages. A tree near 85 ps would need a different structure (for example a
 mesh or a fishbone on M5 and M6, with the gates placed at its taps), which
 was not tried. Table 14 and section 7 of the specification give the tree as
 built.
+
+5. Readings on the layout of run part_route_lanes5
+==================================================
+
+The tree of run ``part_route_lanes5`` (commit 79f2739, the flow's settings:
+``BUFx12`` only, clusters of 24 in 60 um) read at the slow corner with
+placement parasitics on its own tree-stage database, in a scratch session
+(``report_checks -format full_clock_expanded``): the 4,200 register clock
+pins lie 265.5 to 295.1 ps after the clock port, median 280.6 ps. An
+ungated register hangs six ``BUFx12`` stages behind the port::
+
+    core_clk (in)                          32.3
+    delaybuf_7_core_clk        BUFx12      42.7
+    clkbuf_regs_0_core_clk     BUFx12      33.2
+    clkbuf_0_core_clk_regs     BUFx12      31.0
+    clkbuf_2_3_0_core_clk_regs BUFx12      38.6
+    clkbuf_3_7__f_core_clk_regs BUFx12     50.8   (21 loads, 43.8 fF)
+    clkbuf_leaf_57_core_clk_regs BUFx12    51.8   (24 registers)
+                                    total 281.5
+
+and a gated one four stages to its gate, the gate, and two more below it
+(283.8 ps in all). The builder gives the 40 clock gates a tree of their
+own (2,392 ungated registers on ``core_clk_regs``, about 38 registers on
+each gate) and balances the two with delay buffers, so both kinds end near
+the same latency, about seven stages of 31 to 52 ps each.
+
+Two scratch trees on the same placement, everything else as the flow:
+
+    Buffers, clusters                  min     max   median   tree stage setup / hold
+    BUFx12, 24 in 60 um (the flow)     265.5   295.1  280.6   +0.1 / +9.8 ps
+    BUFx16f, 30 in 80 um               252.2   294.8  270.0   +0.1 / +9.0 ps
+    BUFx24 and BUFx12                  272.4   314.9  299.0   -4.9 / +9.8 ps
+
+Stronger buffers move the median by 10 ps at most: the stage count, not the
+drive, sets the latency. A tree near Table 14's 85 ps needs about two
+stages behind the port, which the builder does not make for 4,200 sinks
+and 40 gates: an own structure (a spine on M5 and M6 with leaf buffers at
+its taps, the clock gates fed from the spine and driving their registers
+directly, sized up from ``ICGx1``) is the next try. It changes the
+partition's latency, and with it the top's chains and the budgets of
+Table 18, so it is a change to both levels.

@@ -62,4 +62,6 @@ part_eco_lanes6,2026-12-23,l2pc_part,ff311ca (make part-eco on 7 threads on a co
 part_eco_lanes7,2026-12-23,l2pc_part,"ff311ca (make part-eco PART_CORES=14 on the routed database of part_route_lanes4, alone on the machine)",route (stopped),,,,,15,,,same swaps and repair estimates as part_eco_lanes5; pass 1 1931 446 382 32 14 violations in 1 h 26 min; pass 2 (12 nets rerouted) 295 61 35 15 15 in 47 min on the same nets and spots (gated clock root nets of u_queue with the tree's double-spacing rule beside M2 rails); stopped at 10:33; record l2pc_clock_lanes
 part_eco_lanes8,2026-12-23,l2pc_part,d16a8fe (make part-eco PART_CORES=14; passes after the first reroute nets within 0.5 um of each violation and drop the tree rule on the violations' nets),route (stopped),,,,,830,,,"pass 1 as part_eco_lanes7 (14 violations); pass 2 (184 nets rerouted, rule off 5 clock nets) 2688 550 387 112 63 in 1 h 23 min; pass 3 (400 nets) 5777 1212 830; stopped at 14:20 as not converging; change reverted; record l2pc_clock_lanes"
 part_eco_fixed1,2026-12-23,l2pc_part,"b9cdeb0 with the kept wires written FIXED for the router (make part-eco PART_CORES=14, alone on the machine)",route (failed),,,,,6,,,"same swaps and repair estimates as part_eco_lanes7; 30,176 kept wires FIXED, 496 on changed cells ROUTED; pass 1 1585 149 90 13 4 violations (shorts between signal nets) in 1 h 13 min; pass 2 in the same session 196 32 11 6 6, then two nets without wire (kept nets whose FIXED wire it removed), stage stopped; record l2pc_clock_lanes"
-part_eco_fixed2,2026-12-23,l2pc_part,"cc64d79 (make part-eco PART_CORES=14, alone on the machine beside CI)",route (running),,,,,3,,,"pass 1 as part_eco_fixed1 (1585 149 90 13 4) in 1 h 35 min with the repairs; pass 2 in its own session 238 31 4 3 3 in 55 min, every net routed, the 3 left all M2 shorts of net7522 (slew buffer load_slew7688 driving 22 inputs); pass 3 running at the time of the record; record l2pc_clock_lanes"
+part_eco_fixed2,2026-12-23,l2pc_part,"cc64d79 (make part-eco PART_CORES=14, alone on the machine beside CI)",route (lost),,,,,2,,,"pass 1 as part_eco_fixed1 (1585 149 90 13 4) in 1 h 35 min with the repairs; pass 2 in its own session 238 31 4 3 3 in 55 min, every net routed, the 3 left all M2 shorts of net7522 (slew buffer load_slew7688 driving 22 inputs); pass 3 220 40 18 4 2, two M5 shorts of net7522 against FIXED neighbours; pass 4 was running when the session ended and the machine was replaced, its outcome lost with the build; record l2pc_clock_lanes"
+part_route_lanes5,2026-12-24,l2pc_part,"79f2739 (make part-tree-views PART_CORES=14, then make part-route PART_CORES=7, from an empty build folder on a new machine)",route,,,,0,0,30059,,"synthesis to tree views in 11 min; tree 0.1 / 9.8 ps; global route -139.2 / -26.1 ps as part_route_lanes4; detailed route 1 h 26 min on 7 threads beside the top's route, 16317 3863 2803 326 73 6 2 2 0 violations; record l2pc_clock_lanes"
+top_route_spine2,2026-12-24,l2pc_top,"79f2739 (make top-route TOP_CORES=7 on the tree views of part_route_lanes5, beside it)",route,,,,0,0,,,"tree -21.6 / 10.0 ps and offsets -7.5 to -1.7 ps at SS, -7.7 to +14.7 ps at FF as top_cts_spine1; global route -17.8 / +0.9 ps; detailed route 1 h 10 min on 7 threads, violations by iteration as top_route_spine1 to the last digit (24663 ... 3 0); synthesis to routed top 1 h 49 min; record l2pc_clock_lanes"
