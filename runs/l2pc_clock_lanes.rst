@@ -428,6 +428,38 @@ top's ``final_finish.tcl`` now ends the session after its own reports
 pins 353.2 to 366.9 ps at SS (spread 13.7 ps) and 219.4 to 247.8 ps at FF
 (spread 28.4 ps).
 
+Sign-off of both levels on these layouts (``signoff run``, seven cores
+each, side by side; the partition's run again with ``--record`` once its
+pending rows were brought up to date):
+
+* Partition, SIGNOFF OPEN, 25 items passed, DRC, LVS, routing, ``rtl``,
+  ``equiv``, ``sdc`` and the bench among them. Open: setup -1.5 ps at SS
+  on 3 of 8,792 endpoints (``u_update.head[1]`` to
+  ``u_lookup.g_p2[5].bypass_word_q[30]``, the macro read stage); clocks:
+  port skew 56.8 ps at SS against 46.9 on 7 of 888 port registers, and
+  clock-pin slew 91.9 ps at TT on 11 of 4,200 pins; 13 slew pins at SS up
+  to 371 ps. Every output and every hold check met (hold +7.2 ps at FF);
+  the rows of section 7's outputs no longer fail. Mean register latency
+  257.7 ps at SS (skew 76.0 ps). The late registers hang at the far ends
+  of leaf nets that run on M2 and M3: ``clkbuf_leaf_23_core_clk_regs``
+  has 20 um on M2 and 44 um on M3, 18 ps of wire and 66 ps of slew at
+  ``u_update.entry_set[0][1]`` at TT, and ``u_queue.g_store[8].tag_q[9]``
+  sees 89.8 ps of slew behind a gate leaf buffer with 27.7 ps at its
+  output. The leaf net had the same lengths by layer in the route stage's
+  database, so the ECO's full route did not cause it.
+* Top, first run: SIGNOFF FAIL on slack and record only because the
+  pending rows still named the old misses. Setup -47.6 ps at SS on 32 of
+  10,500 endpoints: 30 from ``req3_addr[32]`` to the select registers of
+  request port 3 (-13.2 ps), and ``scan_in[0]`` and ``scan_in[28]`` to
+  the ``scan_in`` pins of P0 and P7 (-42.9 and -47.6 ps) through the
+  feed-throughs of up to three partitions, whose timing view keeps the
+  scan flops' SI setup (83.8 ps) in func mode, where scan_en is held at 0.
+  Hold met at every corner (+5.0 ps), the slice inputs of every partition
+  included: the lanes and spines closed the -176.1 ps of run
+  ``route_s7``. Clocks, DRC (234 windows), LVS, routing, IR (0.49% in the
+  check's own analysis), power, bench, coverage and mutants pass; 51 slew
+  pins and the ``tool:`` row of the slcN ports stay open.
+
 Trial (scratch, not a stage of the flow): ``route_eco.tcl`` with
 ``ECO_DRT_MODE=full`` on a copy of the routed top (run
 ``top_route_spine2``), after the threshold swaps chosen against the
@@ -440,11 +472,10 @@ these repairs yet.
 10. Open
 ========
 
-* The partition's ECO, final and view stages, the top's ECO and final
-  stages, and the sign-off runs of both levels had not run on these
-  layouts when this record was written. The partition's ECO router has
-  not reached zero violations with any setting tried (sections 6 and 7):
-  it stays at 14 or 15 on the gated clock root nets of ``u_queue``.
+* The top's own and the partition's slack, clock and slew items above; the
+  partition's tree (257.7 ps against 85 ps in Table 14).
+* Flat timing, scan shift, BIST on the final netlists, the level report
+  and the IR analysis had not run on these layouts when this was written.
 * The spread of offsets at FF (35.7 ps) comes from the top's delay chains,
   made of cells, against the lanes, whose delay is mostly wire. The
   allowance of Table 3 is not met at P0 and P7 at FF; the fix (a chain of

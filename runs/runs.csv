@@ -65,3 +65,7 @@ part_eco_fixed1,2026-12-23,l2pc_part,"b9cdeb0 with the kept wires written FIXED 
 part_eco_fixed2,2026-12-23,l2pc_part,"cc64d79 (make part-eco PART_CORES=14, alone on the machine beside CI)",route (lost),,,,,2,,,"pass 1 as part_eco_fixed1 (1585 149 90 13 4) in 1 h 35 min with the repairs; pass 2 in its own session 238 31 4 3 3 in 55 min, every net routed, the 3 left all M2 shorts of net7522 (slew buffer load_slew7688 driving 22 inputs); pass 3 220 40 18 4 2, two M5 shorts of net7522 against FIXED neighbours; pass 4 was running when the session ended and the machine was replaced, its outcome lost with the build; record l2pc_clock_lanes"
 part_route_lanes5,2026-12-24,l2pc_part,"79f2739 (make part-tree-views PART_CORES=14, then make part-route PART_CORES=7, from an empty build folder on a new machine)",route,,,,0,0,30059,,"synthesis to tree views in 11 min; tree 0.1 / 9.8 ps; global route -139.2 / -26.1 ps as part_route_lanes4; detailed route 1 h 26 min on 7 threads beside the top's route, 16317 3863 2803 326 73 6 2 2 0 violations; record l2pc_clock_lanes"
 top_route_spine2,2026-12-24,l2pc_top,"79f2739 (make top-route TOP_CORES=7 on the tree views of part_route_lanes5, beside it)",route,,,,0,0,,,"tree -21.6 / 10.0 ps and offsets -7.5 to -1.7 ps at SS, -7.7 to +14.7 ps at FF as top_cts_spine1; global route -17.8 / +0.9 ps; detailed route 1 h 10 min on 7 threads, violations by iteration as top_route_spine1 to the last digit (24663 ... 3 0); synthesis to routed top 1 h 49 min; record l2pc_clock_lanes"
+part_eco_full1,2026-12-24,l2pc_part,"79f2739 (make part-abstract PART_CORES=8 on the routed database of part_route_lanes5)",final,-1.5,-2.8,7.2,0,0,30152,4318.2,"134 SLVT swaps (-109.9 to -47.0 ps extracted); repairs 93 new, 4 resized, 8 moved cells (estimate +2.0 / +10.0 ps, slew misses 100 to 13); every signal wire removed and the block routed again from its global routes (ECO_DRT_MODE=full) in 1 h 41 min on 8 threads, 16617 3938 2995 331 70 21 9 9 0 violations; final and views in 5 min; sign-off OPEN: setup -1.5 ps on 3 endpoints, port skew 56.8 ps, clock-pin slew 91.9 ps at TT, 13 slew pins; record l2pc_clock_lanes"
+top_final_spine2,2026-12-24,l2pc_top,"79f2739 (make top-final TOP_CORES=7 on the views of part_eco_full1)",final (failed),,,,,,,,"ECO 1068 SLVT swaps (estimate -62.9 to -55.4 ps); the final report crashed with signal 11 in the GUI's clock tree viewer in the stock picture step, after every result had been written; record l2pc_clock_lanes"
+top_final_spine3,2026-12-24,l2pc_top,"410c985 (make top-final TOP_CORES=7; final_finish.tcl ends the session after its reports)",final,-47.6,-309.0,5.0,0,0,30239,,"final and GDS in 6 min; stage summary -13.3 / +5.0 ps; partition clock pins 353.2 to 366.9 ps at SS, 219.4 to 247.8 ps at FF; sign-off: setup -13.2 ps on 30 inputs from req3_addr[32] and -47.6 ps on two scan_in paths through feed-throughs, hold met at every corner, 51 slew pins, DRC and LVS clean; record l2pc_clock_lanes"
+top_eco_full_trial,2026-12-24,l2pc_top,"79f2739 scripts, scratch session on a copy of the routed top of top_route_spine2 with the partition's tree views",route (trial),,,,0,0,,,"eco.tcl swaps (982 cells, -51.8 to -21.0 ps), then route_eco.tcl with ECO_DRT_MODE=full: 62 new, 2 resized, 5 moved cells, slew misses 47 to 4 and setup -21.0 to -8.4 ps in the estimate; full route 1 h 22 min on 6 threads to 0 violations (24985 9360 8162 785 119 46 17 15 14 13 13 0); not a stage of the flow; record l2pc_clock_lanes"

@@ -12,48 +12,63 @@ can be power-gated. The design has two levels: the slice partition
 
 ![Routed partition l2pc_part](doc/images/l2pc_part_routed.png)
 
-The routed slice partition (run `part_eco_s7`): eight tag macros in
-mirrored pairs along the south edge, flops in blue, logic to the north and
-toward the inner (east) edge. The routed strip is in
-`doc/images/l2pc_top_routed.png`, and the drop maps of both levels at 1.25
-times the workload's power in `doc/images/l2pc_part_drop.png` and
+The routed slice partition (run `part_eco_full1`, drawn by `make
+pictures`): eight tag macros in mirrored pairs along the south edge, flops
+in blue, logic to the north and toward the inner (east) edge. The routed
+strip (run `top_final_spine3`) is in `doc/images/l2pc_top_routed.png`, and
+the drop maps of both levels at 1.25 times the workload's power, copied
+from this pass's `make ir-drop`, in `doc/images/l2pc_part_drop.png` and
 `doc/images/l2pc_top_drop.png`.
 
 ## Targets and results
 
 The table gives the specification's targets against the latest measured
 figures. Each names the run in `runs/runs.csv`, the sign-off run or the own
-check that made it. Every figure comes from the layouts of run `route_s7`
-(the ECO stages of commits bd4e381 and f3bc708 on the routed databases of
-run `route_s6`), and from the sign-off runs and own checks on them, with the
-scripts of commit f3bc708. The tag macro's view is typical-only with a 10%
-derate, so every path through it is an estimate.
+check that made it. The layouts are those of this pass, built from an
+empty build folder on a new machine, the partition with the scripts of
+commit 79f2739 and the top with those of commit 410c985 (the same but for
+the top's final stage): partition run `part_eco_full1` (the ECO stage with its full
+route, on the routed partition of run `part_route_lanes5`), top run
+`top_final_spine3` (on the routed top of run `top_route_spine2`), and the
+sign-off runs of both levels on them. The tag macro's
+view is typical-only with a 10% derate, so every path through it is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 938 ps at SS, 0.63 V, 100 C | routed and extracted: every register path met; setup -22.9 ps on 11 of 624 outputs at SS; hold -3.5 ps on one feed-through at FF, registers met | `signoff run signoff/l2pc_part.toml`, run `part_eco_s7` |
-| Core clock, top | 938 ps | routed and extracted: setup +0.5 ps at SS; hold -176.1 ps on 280 slice inputs of the outer partitions | `signoff run signoff/l2pc_top.toml`, run `top_eco_s7` |
+| Core clock, partition | 938 ps at SS, 0.63 V, 100 C | routed and extracted: setup -1.5 ps at SS on 3 of 8,792 endpoints (the macro read stage), every output met; hold +7.2 ps at FF | `signoff run signoff/l2pc_part.toml`, run `part_eco_full1` |
+| Core clock, top | 938 ps | routed and extracted: setup -13.2 ps at SS on 30 inputs from `req3_addr[32]` and -47.6 ps on two `scan_in` paths through feed-throughs; hold met at every corner, slice inputs included | `signoff run signoff/l2pc_top.toml`, run `top_final_spine3` |
 | Snoop latency | at most 10 cycles | 10 | bench under `signoff` |
 | Walk of 256 sets | at most 256 cycles | 256 | bench under `signoff` |
 | Accepted requests | about 3 of 4 a cycle, derived 2.9 | 2.72 a cycle | bench workload run |
-| Partition utilization | 53% | 53.0% at freeze, 57.4% routed | outline log, `signoff` run of `part_eco_s7` |
-| Partition tree | 85 ps at SS (Table 14) | 278.2 ps at SS, 166.1 ps at FF behind a `BUFx4` driver, skew 64.6 ps | `signoff` run of `part_eco_s7` |
-| Partition clock-pin slew | 60 ps at typical | 46.2 ps | `signoff` run of `part_eco_s7` |
-| Layers | partition to M6, top to M7, M8 and M9 for supply | routing, DRC and LVS clean at both levels | `signoff` runs of `part_eco_s7` and `top_eco_s7` |
-| Static IR drop | 3% per rail at 1.25 times peak power | VDD 1.512%, VSS 1.804% (partition 0.460% and 0.381%, top 1.053% and 1.423%) | `make ir-drop` |
+| Partition utilization | 53% | 53.0% at freeze, 56.5% routed | outline log, `signoff` run of `part_eco_full1` |
+| Partition tree | 85 ps at SS (Table 14) | 257.7 ps at SS (mean of the register clock pins), skew 76.0 ps; port skew 56.8 ps against 46.9 | `signoff` run of `part_eco_full1` |
+| Partition clock-pin slew | 60 ps at typical | 91.9 ps on 11 of 4,200 pins | `signoff` run of `part_eco_full1` |
+| Partition clock pins at the top | one arrival (Table 3) | 353.2 to 366.9 ps at SS, 219.4 to 247.8 ps at FF (flow's final report) | `top_final_spine3` |
+| Layers | partition to M6, top to M7, M8 and M9 for supply | routing, DRC and LVS clean at both levels | `signoff` runs of `part_eco_full1` and `top_final_spine3` |
+| Static IR drop | 3% per rail at 1.25 times peak power | VDD 1.615%, VSS 1.779% (partition 0.440% and 0.363%, top 1.175% and 1.416%) | `make ir-drop` on these layouts |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 29 of 30 and 17 of 20 | `signoff` runs |
 | Line and branch coverage | 90% each | partition 99.7% and 98.4%; top 99.6% and 98.3% | `signoff` runs |
-| Scan chains | four per partition, four at the top | all 36 shift, 37,872 flops; BIST passes on the final netlists | `make scan-shift`, `make bist-gates` |
-| Cells, partition and top | about 25,000 and 16,000 | 31,549 and 29,463 routed | `part_eco_s7`, `top_eco_s7` |
+| Scan chains | four per partition, four at the top | all 36 shift, 37,872 flops; BIST passes on the final netlists | `make scan-shift`, `make bist-gates` on these layouts |
+| Partition registers against the top's | within Table 3's allowance | -4.9 to +8.9 ps at SS, -5.3 to +24.9 ps at FF (routed, flat) | `make flat-timing` on these layouts |
+| SLVT share | at most 25% of cells at each level | 10.59% (partition 3,103 of 30,152, top 3,911 of 30,239) | `make level-report` |
+| Cells, partition and top | about 25,000 and 16,000 | 30,152 and 30,239 routed | `part_eco_full1`, `top_final_spine3` |
 
 ## Status
 
-The design is **not signed off**, and no release has been made. Both
-levels' sign-off runs end in SIGNOFF OPEN: every miss stands on a row of
-`signoff/pending` and every other item passes (partition: slack, electrical
-and sdc open; top: slack, electrical and levels open). Flat timing fails on
-the rows of `flat_timing` in `signoff/pending`; scan shift, BIST on the
-final netlists, the level report (SLVT 10.90% of cells) and IR drop pass.
+The design is **not signed off**, and no release has been made. The
+partition's sign-off run ends in SIGNOFF OPEN: every miss stands on a row
+of `signoff/pending` and every other item passes (slack, clocks and
+electrical open). The top's first run on these layouts ended in SIGNOFF
+FAIL only on slack and record, since its pending rows still named the old
+misses; with the rows brought up to date (below), its second run had
+slack and electrical open when this was written, and its verdict and
+recorded figures are not in this commit. On these layouts, scan shift
+through all 36 chains, BIST on the final netlists, the level report, the
+port buffer check and the IR analysis pass (`make scan-shift`, `make
+bist-gates`, `make level-report`, `make port-buffer-check`, `make
+ir-drop`); flat timing fails on the rows of `flat_timing` in
+`signoff/pending`.
 
 RTL freeze was declared at commit 1dbada7. One change followed it, for the
 reasons its commit gives: `slc_wb_inv`, a constant 1, left the slice
@@ -65,115 +80,66 @@ below and in section 6.1 of the specification.
 | `l2pc_part` | 131.922 um by 99.360 um | 131.706 um by 98.820 um | 53.0% (synthesized cells with scan flops, and macros) |
 | `l2pc_top` | 1,165 um by 100 um | 0.216 to 1,164.784 um by 0.27 to 99.9 um | top region 59.3% |
 
-Closed in this pass (run `route_s7`, `runs/l2pc_route_s7.rst`):
+Closed in this pass (`runs/l2pc_clock_lanes.rst`, section 9):
 
-- The partition's ECO stage (`make part-eco`) now buffers, sizes and routes
-  again after its SLVT swaps (`flow/common/route_eco.tcl`): the new and
-  changed cells are legalised with every other cell locked, and only their
-  nets are routed again among the unchanged wires, in 30 minutes of
-  detailed route. Every register path of the partition now meets setup
-  (-37.3 ps before), the output misses fell from -57.0 ps on 26 outputs to
-  -22.9 ps on 11, and the slew misses at SS from 67 to 18 pins.
-- The top has an ECO stage (`make top-eco`) that swaps the failing setup
-  paths' cells to SLVT against the routed partition's views: 152 cells, and
-  the top's setup now meets (-30.0 ps before).
-- In flat timing every path inside the partitions and inside the top meets
-  setup and hold at both corners (-43.4 and -30.0 ps before); one path from
-  P2 through P3 to the top misses by 8.3 ps at SS.
-- The ECO's extraction had lost the parasitics of the 456 nets named as
-  their buffers; the nets are renamed before extraction now.
-- `make handoff-views` wrote the hand-off views of both levels from these
-  layouts, 55 files with their manifest, in 11 minutes; no release was
-  made from them.
+- The slice interface. With the clock lanes in the partitions and the
+  clock spines at the top, every partition's registers sit within a few
+  ps of the top's, and the top's hold now meets at every corner, the
+  slice inputs of the outer partitions included (-176.1 ps at SS in run
+  `route_s7`, with the forwarded clock). The partition's `sdc` item, which
+  found no window for the slice inputs with the forwarded clock, passes.
+- The partition's outputs meet their budgets at every corner (-22.9 ps on
+  11 outputs and -3.5 ps hold before).
+- The partition's ECO stage ends at zero router violations. After its
+  repairs it now routes the whole block again from its global routes
+  (`ECO_DRT_MODE=full` in `flow/common/route_eco.tcl`), as the route stage
+  does: nine iterations, 1 h 41 min. The passes among fixed kept wires of
+  the previous pass had gone from 4 to 3 to 2 violations without reaching
+  zero, each costing about as much as a full route.
+- The whole flow was rebuilt from an empty build folder on a new machine:
+  both levels to their routed databases in 1 h 52 min, side by side, with
+  the same figures as the runs before to the last digit; the partition's
+  ECO, final and view stages then took 1 h 49 min, and the top's ECO and
+  final stages 6 min.
+- The top's final stage had stopped in the stock picture step (a crash of
+  the GUI's clock tree viewer on the top with its clock spines); the
+  session now ends after the project's own reports.
 
 The sign-off runs hold open these items, each in `signoff/pending` with its
 cause:
 
 | Level | Check | Figure | Cause and next step |
 |---|---|---|---|
-| partition | slack | outputs -22.9 ps (11 at SS); hold -3.5 ps at FF on `thru_dn_out[355]` | registers clocked up to 29 ps after the mean, whose path to the port takes 173 ps against the up_* budget; the ECO sized the feed-through's last buffer, and its hold repair times changed nets without wire |
-| partition | electrical | slew up to 408 ps on 18 pins at SS | the macro read stage's `bypass_word_q[9]/D`, two feed-through exit buffers, and 15 logic pins up to 334 ps |
-| partition | sdc | slice inputs held for 0 ps against Table 18's -150/-270 ps | no window with the forwarded clock (`runs/l2pc_part_slice_window.rst`) |
-| top | slack | hold -176.1 ps at SS, -169.1 ps at FF on about 280 to 300 slice inputs | the slice inputs of the outer partitions, clocked up to 300 ps after the top |
-| top | electrical | slew up to 563 ps on 55 pins; 1,464 ports without a buffer | four INVx1 outputs into the down links of P3 and P4 and about 50 logic pins, which the top's ECO stage does not repair (its cell-adding step lost pin access, DRT-1231); the slcN ports that the partition buffers itself (`make port-buffer-check` passes), which the check does not see (a `tool:` row) |
+| partition | slack | setup -1.5 ps at SS on 3 endpoints | the macro read stage; the ECO's estimate had +2.0 ps against a 5 ps margin, and its full route lost 3.5 ps: a wider setup margin |
+| partition | clocks | port skew 56.8 ps against 46.9 on 7 of 888 port registers; clock-pin slew 91.9 ps at TT on 11 pins | leaf nets of the register tree and of the gated trees run 20 to 44 um on M2 and M3, which give the far registers 18 to 26 ps of wire and up to 90 ps of slew |
+| partition | electrical | slew up to 371 ps on 13 pins at SS | logic pins that the ECO stage's repair_design left |
+| top | slack | setup -13.2 ps on 30 inputs, -47.6 ps on two `scan_in` paths | `req3_addr[32]` into the request port's select registers; the partition's timing view keeps the scan flops' SI setup in func mode, where scan_en is held at 0 |
+| top | electrical | slew up to 436 ps on 51 pins; 1,464 ports without a buffer | logic pins that the top's ECO stage (threshold swaps only) does not repair; the slcN ports that the partition buffers itself (`make port-buffer-check` passed on run `route_s6`), which the check does not see (a `tool:` row) |
 | top | levels | the partition's run does not pass | the partition's open items |
-| both | flat timing | setup -8.3 ps from P2 to the top; ports -140.6 ps setup and -152.6 ps hold | one link path through P3's feed-through; the slice ports of the outer partitions; in shift mode check_setup leaves 25,362 endpoints behind clock gates unconstrained (`runs/flat_timing.rst`) |
+| both | flat timing | ports -82.3 ps setup at SS on 367 endpoints; hold -9.3 ps at FF on 22 up-link paths into the top | the top's port budgets counted from the mean over every register (`scan_in[0]` into P0, slice inputs of P1 and P2, `req3_addr`); P2 to P4's up links into the top's link repeaters, with P0 and P7 up to 25 ps late at FF; in shift mode check_setup leaves 25,362 endpoints behind clock gates unconstrained (`runs/flat_timing.rst`) |
 
 Open, in the order of the next work:
 
-- The slice interface. The forwarded clock put the registers of P0 and P7
-  about 300 ps after the top's, so the top's slice inputs of P0 to P2 and
-  P5 to P7 missed hold by that offset (`runs/l2pc_part_slice_window.rst`).
-  The clock lanes of cases 16 to 18 of `doc/design_review.rst` replace the
-  forwarded clock from the commit after 5a82492: the top drives every
-  partition's clock pin, through up to three lanes, balanced to one arrival,
-  and Table 18 of the specification is restated for them. The figures in
-  this README are still those of run `route_s7`, with the forwarded clock.
-  Both levels of commit 8e80718 have been routed with the lanes to zero
-  router violations (runs `part_route_lanes3` and `top_route_lanes3`,
-  `runs/l2pc_clock_lanes.rst`), and again from a clean checkout of commit
-  6436f8a with the same figures to the last digit (runs `part_route_lanes4`
-  and `top_route_lanes4`); the partition's ECO, final and view stages, the
-  top's ECO and final stages and the sign-off runs of both levels have not
-  yet run to their end on these layouts. At the top's tree stage the
-  partitions' registers sit -16.0 to -6.8 ps from the top's at SS and
-  +7.4 to +43.1 ps at FF: P0 and P7 exceed the +40 ps allowance at FF by
-  about 3 ps, and P3 and P4 lie up to 1 ps below the -15 ps allowance at SS
-  (estimates from placement parasitics). The top's chains of buffers
-  shrink more at FF than the lanes, which are mostly wire. The commit after
-  381e7a5 hangs the partition clock drivers and the top's register tree on
-  clock spines, hops of wire like the lanes, which put every offset between
-  -7.5 and -1.7 ps at SS and -7.7 and +14.7 ps at FF at the top's tree stage
-  (run `top_cts_spine1`, `runs/l2pc_clock_spine.rst`). That top has been
-  routed to zero violations (run `top_route_spine1`); its ECO and final
-  stages, and the flat timing that gives its routed offsets, have not yet
-  run.
-- The partition's `up_*` outputs: their registers sit late on the tree; a
-  leaf of their own or a register placed at the port is the next fix.
-- The ECO stage's own estimates: the resizer times the nets that it changes
-  without wire, which left 18 slew pins and one hold miss after extraction;
-  the placement as its source moved the output inverters next to their port
-  buffers and lost 75 ps (`runs/l2pc_route_s7.rst`). The top's cell-adding
-  ECO needs the cause of DRT-1231 on its scan-enable pins.
-- The partition's tree stays near 280 ps at the slow corner against the
-  85 ps of Table 14.
-- Detailed routing took 1 h 17 min for the partition and 58 min for the
-  top on one machine (runs `part_route_lanes3` and `top_route_lanes3`, 7
-  threads each side by side), and 4 h 15 min and 2 h 53 min for the same
-  scripts and results on a machine 3.3 and 3.0 times slower (runs
-  `part_route_lanes4` and `top_route_lanes4`); against the first run's
-  3 h 14 min the figure depends on the machine. On the slower machine the
-  partition's ECO router stayed at 8 violations in iterations that ran on
-  about one thread, 28 to 32 minutes each (run `part_eco_lanes5`); from
-  commit ff311ca each of its passes ends with the first of the slow
-  iterations and routes the nets of the violations left again. Alone on
-  the machine, pass 1 took 1 h 26 min to 14 violations and pass 2 came back
-  with 15 on the same nets, the gated clock root nets of `u_queue` with
-  the tree's double-spacing rule beside the M2 rails (run
-  `part_eco_lanes7`); also routing every net within 0.5 um of them again
-  ended worse and was reverted (run `part_eco_lanes8`). The router had
-  been tearing up kept wires, the tree's among them, beside the new ones.
-  From the commit after b9cdeb0 the ECO writes the kept wires `FIXED` for
-  the router (`flow/common/wire_type.tcl`, checked by `make
-  wire-type-cases`): pass 1 then went through 1,585, 149, 90, 13 and 4
-  violations, all of them shorts between signal nets (run
-  `part_eco_fixed1`). Its second pass, in the same session, left two nets
-  unrouted, since the router keeps its own copy of the design between
-  calls, so each pass after the first now runs in a session of its own.
-  So run, pass 2 ended at 3 violations, all of them shorts of one new net
-  of the slew repair that drives 22 inputs (run `part_eco_fixed2`).
-  The ECO stage has not yet reached zero violations in a run that ended,
-  so the partition's final and view stages, and everything after them,
-  wait on it (`runs/l2pc_clock_lanes.rst`, sections 7 and 8). An ECO iteration cost about as much as one of the full
-  route; a profile of the router points to the set-up of every worker of
-  the die in each iteration, though half its samples had no symbol.
-- The top of runs `route_s6` and `route_s7` was built from the clock tree
-  views of a partition placement that was not routed (latency 242.3 ps
-  against the routed partition's 242.0 ps); a clean `make` builds it from
-  the routed partition's own views. The partition's ECO stage was run
-  again by `make` with the committed scripts from the routed database of
-  run `part_route_s6` and gave the same layout (run `part_eco_s7_repro`),
-  but no clean `make signoff` has yet run these scripts from end to end.
+- The top's ECO stage to repair slew and setup as the partition's does,
+  with its full route: a trial on this pass's routed top took the slew
+  misses of the estimate from 47 to 4 and routed to zero violations in
+  1 h 22 min (`runs/l2pc_clock_lanes.rst`, section 9).
+- The partition's clock: leaf nets on M2 and M3 (port skew and clock-pin
+  slew above), and the tree itself, 257.7 ps against the 85 ps of Table 14.
+  The builder hangs every register six or seven `BUFx12` stages behind the
+  clock pin, and stronger buffers moved the latency by 10 ps at most
+  (`runs/l2pc_part_clock_tree.rst`, section 5); a structure of its own (a
+  spine with leaf buffers at its taps) is the next try, which changes the
+  top's chains and Table 18's budgets with it.
+- The top's `scan_in` paths in func mode: a view of the partition without
+  the SI checks in that mode, or an exception with its proof.
+- Flat timing's port paths and up-link hold above, and the hand-off views
+  from these layouts.
+- Detailed routing took 1 h 26 min for the partition and 1 h 10 min for
+  the top on 7 threads each, side by side, and the partition's ECO route
+  1 h 41 min on 8 (runs `part_route_lanes5`, `top_route_spine2` and
+  `part_eco_full1`); a clean `make signoff` has not yet run these scripts
+  from end to end.
 
 Known weaknesses, found by the bench, the models, the runs or by reading the
 design:
