@@ -459,6 +459,19 @@ pending rows were brought up to date):
   ``route_s7``. Clocks, DRC (234 windows), LVS, routing, IR (0.49% in the
   check's own analysis), power, bench, coverage and mutants pass; 51 slew
   pins and the ``tool:`` row of the slcN ports stay open.
+* Top, second run with ``--record``, its pending rows brought up to date:
+  SIGNOFF OPEN, 26 items passed; slack, electrical and levels open (the
+  partition's own run does not pass).
+* Own checks on these layouts: scan shift through all 36 chains (37,872
+  flops), BIST on the final netlists, the level report (SLVT 10.59% of
+  cells), the port buffer check (1,464 ports) and the IR analysis (VDD
+  1.615%, VSS 1.779% at 1.25 times the workload's power) pass. Flat
+  timing: every group inside and between the levels meets setup at SS;
+  the ports group misses setup by 82.3 ps on 367 endpoints, counted from
+  the mean over every register, and at FF the up links of P2 to P4 miss
+  hold into the top's link repeaters by 9.3 ps on 22 endpoints. Routed
+  offsets of the partitions' registers from the top's: -4.9 to +8.9 ps at
+  SS, -5.3 to +24.9 ps at FF (P0 and P7 latest).
 
 Trial (scratch, not a stage of the flow): ``route_eco.tcl`` with
 ``ECO_DRT_MODE=full`` on a copy of the routed top (run
@@ -474,8 +487,7 @@ these repairs yet.
 
 * The top's own and the partition's slack, clock and slew items above; the
   partition's tree (257.7 ps against 85 ps in Table 14).
-* Flat timing, scan shift, BIST on the final netlists, the level report
-  and the IR analysis had not run on these layouts when this was written.
+* Flat timing's ports group and up-link hold at FF (above).
 * The spread of offsets at FF (35.7 ps) comes from the top's delay chains,
   made of cells, against the lanes, whose delay is mostly wire. The
   allowance of Table 3 is not met at P0 and P7 at FF; the fix (a chain of

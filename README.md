@@ -59,11 +59,11 @@ estimate.
 The design is **not signed off**, and no release has been made. The
 partition's sign-off run ends in SIGNOFF OPEN: every miss stands on a row
 of `signoff/pending` and every other item passes (slack, clocks and
-electrical open). The top's first run on these layouts ended in SIGNOFF
-FAIL only on slack and record, since its pending rows still named the old
-misses; with the rows brought up to date (below), its second run had
-slack and electrical open when this was written, and its verdict and
-recorded figures are not in this commit. On these layouts, scan shift
+electrical open). So does the top's (slack, electrical and levels open;
+26 items passed, DRC and LVS among them); its first run on these layouts
+had ended in SIGNOFF FAIL only on slack and record, since its pending rows
+still named the old misses, and the run recorded in `runs/signoff.csv` is
+the second, with the rows brought up to date. On these layouts, scan shift
 through all 36 chains, BIST on the final netlists, the level report, the
 port buffer check and the IR analysis pass (`make scan-shift`, `make
 bist-gates`, `make level-report`, `make port-buffer-check`, `make
@@ -181,7 +181,7 @@ The project needs the machine's installed tools and no others:
 | `make reset-check` | the four-state simulation in Icarus in which no control output of the top may be unknown after reset |
 | `make part-place` ... `make part-abstract` | the partition flow by stage, to GDS and the views of three corners |
 | `make part-tree-views` | the partition's views from its clock tree stage, from which the top is built |
-| `make part-eco` | SLVT swaps on the failing setup paths of the routed partition, then repair of slew, setup and hold with new and resized cells, routed again among the unchanged wires |
+| `make part-eco` | SLVT swaps on the failing setup paths of the routed partition, then repair of slew, setup and hold with new and resized cells, and the whole block routed again from its global routes |
 | `make top-eco` | SLVT swaps on the failing setup paths of the routed top, against the routed partition's views |
 | `make top-place` ... `make top-final` | the top flow by stage, to GDS |
 | `make handoff` | both levels to GDS, and every hand-off view with a manifest in `build/handoff` |
