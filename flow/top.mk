@@ -52,7 +52,8 @@ TOP_PLACE_INPUTS     := $(addprefix $(TOP_FLOW)/,place.tcl scan_stitch.tcl) flow
 TOP_CTS_INPUTS       := $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_finish.tcl report.tcl shift.sdc) flow/common/scan_enable.tcl flow/common/stage_summary.tcl \
                         $(TOP_PART_VIEWS)/l2pc_part_latency.txt
 TOP_GRT_INPUTS       := $(TOP_FLOW)/grt_finish.tcl $(TOP_FLOW)/spine_route.tcl
-TOP_ECO_INPUTS       := flow/common/eco.tcl flow/common/net_names.tcl $(TOP_FLOW)/func.sdc \
+# The ECO stage hashes this file too, for its margins (TOP_ECO_MARGINS).
+TOP_ECO_INPUTS       := flow/top.mk flow/common/eco.tcl flow/common/net_names.tcl flow/common/route_eco.tcl flow/common/wire_type.tcl $(TOP_FLOW)/func.sdc \
                         $(addprefix build/l2pc_part/views/l2pc_part_,slow.lib fast.lib)
 TOP_FINAL_INPUTS     := $(addprefix $(TOP_FLOW)/,final_finish.tcl supply_rc.tcl) flow/common/net_names.tcl
 
@@ -99,17 +100,24 @@ top-route: top-grt
 
 # SLVT swaps on the routed top's failing setup paths, against extracted
 # parasitics and the routed partition's own views, as sign-off times them
-# (flow/common/eco.tcl). The partition's second ECO step, which adds cells
-# and routes again (flow/common/route_eco.tcl), is not run here: on the top
-# the detailed router found no access point on scan-enable pins beside the
-# new cells (DRT-1231), and with those nets routed again it stopped at 906
-# violations (runs/l2pc_route_s7.rst).
+# (flow/common/eco.tcl); then repair of slew, capacitance, setup and hold
+# with new and resized cells, and the whole top routed again from its global
+# routes (flow/common/route_eco.tcl, ECO_DRT_MODE=full), as the partition's
+# ECO does. Routing only the changed nets had found no access point on
+# scan-enable pins beside the new cells (DRT-1231) and, with those nets
+# routed again, stopped at 906 violations (runs/l2pc_route_s7.rst); the full
+# route, tried on the routed top of run top_route_spine2, ended at zero
+# (runs/l2pc_clock_lanes.rst, section 9).
+TOP_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_DRT_MODE=full
 TOP_ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl) ECO_SDC=$(abspath $(TOP_FLOW)/func.sdc) \
   TOP_PART_VIEWS=$(abspath build/l2pc_part/views)
+TOP_ROUTE_ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/route_eco.tcl) ECO_SDC=$(abspath $(TOP_FLOW)/func.sdc) \
+  TOP_PART_VIEWS=$(abspath build/l2pc_part/views) $(TOP_ECO_MARGINS)
 top-eco: top-route part-abstract
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/5_eco_swaps.txt, \
 	  $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_select ECO_PHASE=select ECO_ROUNDS=4 \
-	  && $(TOP_ORFS) $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_apply ECO_PHASE=apply)
+	  && $(TOP_ORFS) $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_apply ECO_PHASE=apply \
+	  && $(TOP_ORFS) $(TOP_ROUTE_ECO_RUN) RUN_LOG_NAME_STEM=5_5_route_eco)
 
 top-final: top-eco part-abstract
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/eco,$(TOP_RESULTS)/6_final.gds,do-finish do-gds)
