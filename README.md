@@ -120,10 +120,12 @@ cause:
 
 Open, in the order of the next work:
 
-- The top's ECO stage to repair slew and setup as the partition's does,
-  with its full route: a trial on this pass's routed top took the slew
-  misses of the estimate from 47 to 4 and routed to zero violations in
-  1 h 22 min (`runs/l2pc_clock_lanes.rst`, section 9).
+- The top's ECO stage repairs slew and setup as the partition's does, with
+  its full route, from commit 235b6f0: a trial on this pass's routed top
+  took the slew misses of the estimate from 47 to 4 and routed to zero
+  violations in 1 h 22 min (`runs/l2pc_clock_lanes.rst`, section 9). The
+  stage has not yet run to its end in the flow, and the top's figures above
+  are those of its threshold swaps alone.
 - The partition's clock: leaf nets on M2 and M3 (port skew and clock-pin
   slew above), and the tree itself, 257.7 ps against the 85 ps of Table 14.
   The builder hangs every register six or seven `BUFx12` stages behind the
