@@ -52,15 +52,16 @@ TOP_PLACE_INPUTS     := $(addprefix $(TOP_FLOW)/,place.tcl scan_stitch.tcl) flow
 TOP_CTS_INPUTS       := $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_finish.tcl report.tcl shift.sdc) flow/common/scan_enable.tcl flow/common/stage_summary.tcl \
                         $(TOP_PART_VIEWS)/l2pc_part_latency.txt
 TOP_GRT_INPUTS       := $(TOP_FLOW)/grt_finish.tcl $(TOP_FLOW)/spine_route.tcl
-# The ECO stage hashes this file too, for its margins (TOP_ECO_MARGINS).
-TOP_ECO_INPUTS       := flow/top.mk flow/common/eco.tcl flow/common/net_names.tcl flow/common/route_eco.tcl flow/common/wire_type.tcl $(TOP_FLOW)/func.sdc \
+TOP_ECO_INPUTS       := flow/common/eco.tcl flow/common/net_names.tcl flow/common/route_eco.tcl flow/common/wire_type.tcl $(TOP_FLOW)/func.sdc \
                         $(addprefix build/l2pc_part/views/l2pc_part_,slow.lib fast.lib)
 TOP_FINAL_INPUTS     := $(addprefix $(TOP_FLOW)/,final_finish.tcl supply_rc.tcl) flow/common/net_names.tcl
 
-# top_stage NAME, INPUT FILES, PREVIOUS STAMP, RESULT, ORFS TARGETS
+# top_stage NAME, INPUT FILES, PREVIOUS STAMP, RESULT, ORFS TARGETS[, SETTINGS]
+# SETTINGS, the stage's own variables on the ORFS command line, join its
+# hash; a stage without them hashes as before.
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
-	@hash=$$( { echo "$(TOP_DONT_USE) $(TOP_PART_VIEWS) $(TOP_CORES)"; \
+	@hash=$$( { echo "$(TOP_DONT_USE) $(TOP_PART_VIEWS) $(TOP_CORES)"; $(if $(6),echo "$(6)";) \
 	            cat $(3) 2>/dev/null; sha256sum $(2); } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(TOP_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "top-$(1): up to date"; \
@@ -109,15 +110,13 @@ top-route: top-grt
 # route, tried on the routed top of run top_route_spine2, ended at zero
 # (runs/l2pc_clock_lanes.rst, section 9).
 TOP_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_DRT_MODE=full
-TOP_ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl) ECO_SDC=$(abspath $(TOP_FLOW)/func.sdc) \
-  TOP_PART_VIEWS=$(abspath build/l2pc_part/views)
-TOP_ROUTE_ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/route_eco.tcl) ECO_SDC=$(abspath $(TOP_FLOW)/func.sdc) \
-  TOP_PART_VIEWS=$(abspath build/l2pc_part/views) $(TOP_ECO_MARGINS)
+TOP_ECO_ARGS = ECO_SDC=$(abspath $(TOP_FLOW)/func.sdc) TOP_PART_VIEWS=$(abspath build/l2pc_part/views)
 top-eco: top-route part-abstract
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/5_eco_swaps.txt, \
-	  $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_select ECO_PHASE=select ECO_ROUNDS=4 \
-	  && $(TOP_ORFS) $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_apply ECO_PHASE=apply \
-	  && $(TOP_ORFS) $(TOP_ROUTE_ECO_RUN) RUN_LOG_NAME_STEM=5_5_route_eco)
+	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) $(TOP_ECO_ARGS) RUN_LOG_NAME_STEM=5_4_eco_select ECO_PHASE=select ECO_ROUNDS=4 \
+	  && $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) $(TOP_ECO_ARGS) RUN_LOG_NAME_STEM=5_4_eco_apply ECO_PHASE=apply \
+	  && $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/route_eco.tcl) $(TOP_ECO_ARGS) $(TOP_ECO_MARGINS) RUN_LOG_NAME_STEM=5_5_route_eco, \
+	  $(TOP_ECO_MARGINS))
 
 top-final: top-eco part-abstract
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/eco,$(TOP_RESULTS)/6_final.gds,do-finish do-gds)
