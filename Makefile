@@ -62,7 +62,8 @@ handoff:
 SIGNOFF_STEPS = "signoff run signoff/l2pc_part.toml -j $(NUM_CORES)" \
                 "signoff run signoff/l2pc_top.toml -j $(NUM_CORES)" \
                 "$(MAKE) flat-timing" "$(MAKE) scan-shift" "$(MAKE) bist-gates" \
-                "$(MAKE) level-report" "$(MAKE) ir-drop-verdict"
+                "$(MAKE) level-report" "$(MAKE) ir-drop-verdict" \
+                "$(MAKE) port-buffer-check" "$(MAKE) scan-in-cone"
 
 signoff: handoff
 	@failed=0; \

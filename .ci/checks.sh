@@ -42,6 +42,8 @@ signoff_check() {
 run_check macro_power   make macro-power
 run_check ir_verdict    make ir-drop-verdict-cases
 run_check wire_type     make wire-type-cases
+run_check port_buffer   make port-buffer-cases
+run_check scan_in_cone  make scan-in-cone-cases
 run_check top_function  signoff_check signoff/l2pc_top.toml  build/ci/signoff_top_function  --only lock,design,bench,mutants,coverage -j 12
 run_check reset_check    make reset-check
 run_check part_function signoff_check signoff/l2pc_part.toml build/ci/signoff_part_function --only lock,design,bench -j 12

@@ -166,3 +166,41 @@ port-buffer-cases:
 	grep -q 'slc0_req_valid: the net holds probe/A' $(REPORTS_BUILD)/port_buffer_cases/top_bad.txt
 	grep -q 'slc1_req_id\[0\]: the net holds constant 0' $(REPORTS_BUILD)/port_buffer_cases/top_bad.txt
 	@echo "port-buffer-cases: the good pair passed and both broken netlists failed"
+
+# ---------------------------------------------------------------------------
+# Scan inputs reach only SI pins
+# ---------------------------------------------------------------------------
+# The proof behind the func mode's false path from scan_in*: each scan_in bit
+# meets only SI pins of scan flops, whose SE is scan_en through buffers.
+SCAN_IN_CASES := tests/cases/scan_in_cone
+SCAN_IN_WORK  := $(REPORTS_BUILD)/scan_in_cone_cases
+SCAN_IN_CONE   = python3 scripts/scan_in_cone.py --top $(SCAN_IN_CASES)/$(1).v --part $(SCAN_IN_CASES)/$(2).v
+
+.PHONY: scan-in-cone scan-in-cone-cases
+
+scan-in-cone:
+	@mkdir -p $(REPORTS_BUILD)
+	set -o pipefail; python3 scripts/scan_in_cone.py --top $(TOP_NETLIST) --part $(PART_NETLIST) \
+	  | tee $(REPORTS_BUILD)/scan_in_cone.txt
+
+# Passes only when the good pair passes and each broken netlist fails with
+# its own message, and a missing netlist fails too.
+scan-in-cone-cases:
+	@mkdir -p $(SCAN_IN_WORK)
+	$(call SCAN_IN_CONE,top_good,part_good)
+	! $(call SCAN_IN_CONE,top_good,part_bad_data) > $(SCAN_IN_WORK)/part_bad_data.txt
+	grep -q '^FAIL scan_in\[1\]: scan_in\[1\] > u_part0/scan_in\[1\] meets u_part0/capture_reg/D (SDFHx1_ASAP7_75t_L), not a scan flop.s SI pin' \
+	  $(SCAN_IN_WORK)/part_bad_data.txt
+	! $(call SCAN_IN_CONE,top_good,part_bad_enable) > $(SCAN_IN_WORK)/part_bad_enable.txt
+	grep -q '^FAIL scan_in\[0\]: u_part0/chain_reg\[0\]/SE > u_part0/test_mode > test_mode: SE comes from port test_mode, not scan_en' \
+	  $(SCAN_IN_WORK)/part_bad_enable.txt
+	grep -q '^FAIL scan_in\[1\]: u_part0/lane_reg/SE > u_part0/tie_se/L: SE is driven by TIELOx1_ASAP7_75t_L, not a buffer' \
+	  $(SCAN_IN_WORK)/part_bad_enable.txt
+	! $(call SCAN_IN_CONE,top_bad_open,part_good) > $(SCAN_IN_WORK)/top_bad_open.txt
+	grep -q '^FAIL scan_in\[4\]: scan_in\[4\] reaches no SI pin, the chain is open' $(SCAN_IN_WORK)/top_bad_open.txt
+	! $(call SCAN_IN_CONE,top_good,part_bad_inverted) > $(SCAN_IN_WORK)/part_bad_inverted.txt
+	grep -q '^FAIL scan_in\[3\]: u_part1/lane_reg/SE > .*: SE is the complement of scan_en (1 inverter)' \
+	  $(SCAN_IN_WORK)/part_bad_inverted.txt
+	! $(call SCAN_IN_CONE,top_good,missing) > $(SCAN_IN_WORK)/missing.txt
+	grep -q '^FAIL scan_in_cone: cannot run, cannot read $(SCAN_IN_CASES)/missing.v' $(SCAN_IN_WORK)/missing.txt
+	@echo "scan-in-cone-cases: the good pair passed and each broken netlist failed"

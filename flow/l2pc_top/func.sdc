@@ -83,6 +83,19 @@ if {[llength $ram_cells]} {
   set_timing_derate -cell_delay -early 0.90 $ram_cells
   set_timing_derate -cell_delay -late  1.10 $ram_cells
 }
+# The partition's timing view holds one delay per arc, which
+# write_timing_model takes from the late path. Its early path is about 13%
+# shorter (181 against 209 ps from core_clk to up_bist_fail[0] at FF, and
+# the view read hold 18 ps better than flat timing), so data arcs through
+# the partition copies take an early derate of 0.86 in place of 0.95. Flat
+# timing reads the copies as netlists, whose cells keep the common derate.
+set part_copies {}
+foreach cell [get_cells -filter "ref_name == l2pc_part" u_part*] {
+  if {![get_property $cell is_hierarchical]} { lappend part_copies $cell }
+}
+if {[llength $part_copies]} {
+  set_timing_derate -early -cell_delay -data 0.86 $part_copies
+}
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
@@ -134,6 +147,12 @@ for {set chain 0} {$chain < 35} {incr chain} {
 }
 port_budget $core_outside $core_test [concat $core_scan_in [get_ports {scan_en test_mode}]] $core_scan_out
 port_budget $fab_outside  $fab_test  [get_ports {scan_in[35]}] [get_ports {scan_out[35]}]
+
+# With scan_en at 0 every scan flop takes D, and each scan_in port reaches
+# only the SI pin of its chain's first flop (make scan-in-cone shows this on
+# the final netlists), so no setup from these ports is read in this mode.
+# Hold stays, since the port is clocked.
+set_false_path -setup -from [get_ports scan_in*]
 
 # ---------------------------------------------------------------------------
 # Asynchronous inputs and the clock crossing

@@ -83,6 +83,19 @@ if {[llength $ram_cells]} {
   set_timing_derate -cell_delay -early 0.90 $ram_cells
   set_timing_derate -cell_delay -late  1.10 $ram_cells
 }
+# The partition's timing view holds one delay per arc, which
+# write_timing_model takes from the late path. Its early path is about 13%
+# shorter (181 against 209 ps from core_clk to up_bist_fail[0] at FF, and
+# the view read hold 18 ps better than flat timing), so data arcs through
+# the partition copies take an early derate of 0.86 in place of 0.95. Flat
+# timing reads the copies as netlists, whose cells keep the common derate.
+set part_copies {}
+foreach cell [get_cells -filter "ref_name == l2pc_part" u_part*] {
+  if {![get_property $cell is_hierarchical]} { lappend part_copies $cell }
+}
+if {[llength $part_copies]} {
+  set_timing_derate -early -cell_delay -data 0.86 $part_copies
+}
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
