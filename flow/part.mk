@@ -126,9 +126,11 @@ $(PART_STAMPS)/route.%: $(PART_STAMPS)/grt.$(PART_GRT_KEY)
 # part_eco_fixed2), each pass costing about as much as a full route. The
 # ECO now routes the whole block again from its global routes
 # (ECO_DRT_MODE=full), as the route stage does, which has ended at zero
-# violations in every run.
-PART_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
-                   ECO_DRT_MODE=full
+# violations in every run. The full route lost 3.5 ps of the repair's
+# setup margin (run part_eco_full1), so the margin is 10 ps. Clock leaves
+# with more than 50 ps of slew at SS get a clone of their buffer.
+PART_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+                   ECO_CLOCK_SLEW=50 ECO_DRT_MODE=full
 define part_route_eco
 	rm -f $(PART_RESULTS)/5_route_eco_pass.txt $(PART_RESULTS)/5_route_eco_drt.odb
 	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco \

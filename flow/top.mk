@@ -109,7 +109,7 @@ top-route: top-grt
 # routed again, stopped at 906 violations (runs/l2pc_route_s7.rst); the full
 # route, tried on the routed top of run top_route_spine2, ended at zero
 # (runs/l2pc_clock_lanes.rst, section 9).
-TOP_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_DRT_MODE=full
+TOP_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_DRT_MODE=full
 TOP_ECO_ARGS = ECO_SDC=$(abspath $(TOP_FLOW)/func.sdc) TOP_PART_VIEWS=$(abspath build/l2pc_part/views)
 top-eco: top-route part-abstract
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/5_eco_swaps.txt, \

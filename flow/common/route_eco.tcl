@@ -328,12 +328,145 @@ if {$resume} {
   remove_fillers
   global_route -start_incremental
 
+  # Clock leaves
+  # A leaf whose far registers see more than ECO_CLOCK_SLEW ps of slew at the
+  # slow corner gets a clone of its buffer, fed from the buffer's own input
+  # and placed among the registers farther than the median from the buffer,
+  # which move to it. Its registers then lose the leaf's long M2 and M3 wire
+  # (22 to 30 ps at SS on the worst two leaves of run part_eco_full1), which
+  # set the partition's clock slew and port skew. Nets that drive buffers
+  # or clock gates stay as built: the repairs time a changed net without
+  # its wire, and a clone there would shift every register below it. The
+  # tree builder's dummy loads (clkload*) count as registers.
+  if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
+    set cloned 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set buffer [$driver getInst]
+      set master [$buffer getMaster]
+      if {![string match BUF* [$master getName]]} continue
+      set input [[$buffer findITerm A] getNet]
+      if {$input eq "NULL"} continue
+      set worst 0.0
+      set sinks {}
+      set registers_only 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set sink [$iterm getInst]
+        if {![string match {[SD]DF*} [[$sink getMaster] getName]] && ![string match clkload* [$sink getName]]} {
+          set registers_only 0
+        }
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+        lappend sinks $iterm
+      }
+      if {!$registers_only || $worst <= $::env(ECO_CLOCK_SLEW) || [llength $sinks] < 2} continue
+
+      lassign [$buffer getLocation] bx by
+      set ranked {}
+      foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend ranked [list [expr {abs($x - $bx) + abs($y - $by)}] $iterm $x $y]
+      }
+      set ranked [lsort -integer -index 0 $ranked]
+      set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+      set sum_x 0
+      set sum_y 0
+      foreach entry $far {
+        set sum_x [expr {$sum_x + [lindex $entry 2]}]
+        set sum_y [expr {$sum_y + [lindex $entry 3]}]
+      }
+      set clone [odb::dbInst_create $block $master "[$buffer getName]_clone"]
+      set leaf  [odb::dbNet_create $block "[$net getName]_clone"]
+      $leaf setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} { $leaf setNonDefaultRule [$net getNonDefaultRule] }
+      [$clone findITerm A] connect $input
+      [$clone findITerm Y] connect $leaf
+      foreach entry $far {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      $clone setPlacementStatus PLACED
+      puts [format "ROUTE_ECO: clock leaf %s at %.1f ps; %d of %d sinks moved to %s" \
+        [$net getName] $worst [llength $far] [llength $sinks] [$clone getName]]
+      incr cloned
+    }
+    puts "ROUTE_ECO: $cloned clock leaves cloned"
+    route_eco_figures "after the clock leaves"
+  }
+
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   route_eco_figures "after repair_design"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   route_eco_figures "after repair_timing -setup"
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   route_eco_figures "after repair_timing -hold"
+
+  # Long nets left over the slew limit
+  # repair_design leaves some long nets over the limit when it cannot build
+  # their buffer tree (RSZ-0075 on the driver). Each load over the limit less
+  # ECO_SLEW_MARGIN gets a buffer halfway from the driver.
+  utl::teeStringBegin
+  report_check_types -max_slew
+  set text [utl::teeStringEnd]
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $text -> limit]} {
+    error "route_eco: no slew limit in report_check_types"
+  }
+  set_max_transition [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set long_loads [dict create]
+  foreach {line pin} [regexp -all -line -inline {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set sta_pin [get_pins $pin]
+    if {[get_property $sta_pin direction] ne "input"} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $sta_pin] -filter "direction == output"] 0]
+    if {$driver eq "" || [get_property $driver direction] ne "output"} continue
+    dict set long_loads [get_full_name [get_nets -of_objects $sta_pin]] $pin $sta_pin
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  dict for {net_name loads} $long_loads {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set sum_x 0
+    set sum_y 0
+    dict for {name sta_pin} $loads {
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [dict size $loads]
+    set x [expr {($dx + $sum_x / double($count)) / 2.0 / $dbu}]
+    set y [expr {($dy + $sum_y / double($count)) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets $net_name] -load_pins [dict values $loads] \
+      -location [list $x $y] -buffer_name "long_net_buffer_$inserted"
+    puts [format "ROUTE_ECO: long net %s: buffer at %.2f %.2f for %s" $net_name $x $y [dict keys $loads]]
+    incr inserted
+  }
+  set_max_transition $limit [current_design]
+  puts "ROUTE_ECO: $inserted long nets buffered"
+  route_eco_figures "after the long nets"
+
+  # One driver on every net
+  set bad {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set drivers 0
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { incr drivers } }
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { incr drivers } }
+    if {$drivers != 1 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend bad "[$net getName] ($drivers)" }
+  }
+  if {[llength $bad]} { error "route_eco: [llength $bad] nets without exactly one driver: [lrange $bad 0 19]" }
   if {[env_var_exists_and_non_empty ECO_DRY_RUN]} {
     puts "ROUTE_ECO: dry run, nothing written"
     exit
