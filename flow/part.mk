@@ -46,7 +46,7 @@ PART_CTS_KEY       = $(call part_key,$(PART_PLACE_KEY),$(addprefix $(PART_FLOW)/
 PART_GRT_KEY       = $(call part_key,$(PART_CTS_KEY),$(PART_FLOW)/grt_finish.tcl $(PART_FLOW)/forward_route.tcl)
 PART_ROUTE_KEY     = $(call part_key,$(PART_GRT_KEY),/dev/null)
 PART_ECO_KEY       = $(call part_key,$(PART_ROUTE_KEY) $(PART_ECO_MARGINS),flow/common/eco.tcl flow/common/route_eco.tcl flow/common/wire_type.tcl $(PART_FLOW)/func.sdc)
-PART_FINAL_KEY     = $(call part_key,$(PART_ECO_KEY),$(PART_FLOW)/final_finish.tcl flow/common/net_names.tcl)
+PART_FINAL_KEY     = $(call part_key,$(PART_ECO_KEY),$(PART_FLOW)/final_finish.tcl flow/common/net_names.tcl flow/common/eco.tcl)
 PART_ABSTRACT_KEY  = $(call part_key,$(PART_FINAL_KEY),$(PART_FLOW)/abstract.tcl $(PART_FLOW)/forward_arc.py)
 PART_PLACED_VIEWS_KEY = $(call part_key,$(PART_PLACE_KEY),$(PART_FLOW)/abstract.tcl $(PART_FLOW)/forward_arc.py)
 PART_TREE_VIEWS_KEY   = $(call part_key,$(PART_CTS_KEY),$(PART_FLOW)/abstract.tcl $(PART_FLOW)/forward_arc.py)
@@ -144,6 +144,7 @@ define part_route_eco
 endef
 $(PART_STAMPS)/eco.%: $(PART_STAMPS)/route.$(PART_ROUTE_KEY)
 	rm -f $(PART_STAMPS)/eco.* $(PART_STAMPS)/final.* $(PART_STAMPS)/abstract.*
+	rm -f $(PART_RESULTS)/5_route_eco.odb
 	for phase in select apply; do \
 	  $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$phase \
 	    ECO_PHASE=$$phase ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc ECO_ROUNDS=4 || exit 1; \
@@ -153,8 +154,16 @@ $(PART_STAMPS)/eco.%: $(PART_STAMPS)/route.$(PART_ROUTE_KEY)
 
 # The GDS is streamed by the flow from its own results folder, since the
 # technology file finds the LEFs relative to the DEF.
+# The full route of the ECO stage costs a few ps of setup (3.5 ps in run
+# part_eco_full1), so its database (kept as 5_route_eco.odb) gets threshold
+# swaps of its own before the final report.
 $(PART_STAMPS)/final.%: $(PART_STAMPS)/eco.$(PART_ECO_KEY)
 	rm -f $(PART_STAMPS)/final.* $(PART_STAMPS)/abstract.*
+	for phase in select apply; do \
+	  $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_$$phase \
+	    ECO_PHASE=$$phase ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc ECO_ROUNDS=4 \
+	    ECO_SOURCE=5_route_eco.odb ECO_SWAPS=5_eco_swaps_route.txt || exit 1; \
+	done
 	$(PART_ORFS) do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/common/net_names.tcl
 	$(PART_ORFS) do-gds
 	touch $@

@@ -1,18 +1,21 @@
 # ---------------------------------------------------------------------------
 # eco.tcl : threshold swaps on the routed database
 # ---------------------------------------------------------------------------
-# Reads the routed database as the router left it (5_route_routed.odb, kept
-# beside 5_route.odb) with extracted parasitics, and swaps the LVT cells of
-# every failing setup path to their SLVT twins. The two flavours share
-# footprint and pins, so no wire changes and only the GDS is new.
-# Extraction drops the router's patches from the database, so the swaps are
-# chosen in one session (ECO_PHASE select, written to 5_eco_swaps.txt) and
-# applied to a fresh copy of the routed database in a second (apply).
+# Reads the routed database as the router left it (ECO_SOURCE, by default
+# 5_route_routed.odb, kept beside 5_route.odb and copied from it when
+# missing) with extracted parasitics, and swaps the LVT cells of every
+# failing setup path to their SLVT twins. The two flavours share footprint
+# and pins, so no wire changes and only the GDS is new. Extraction drops the
+# router's patches from the database, so the swaps are chosen in one session
+# (ECO_PHASE select, written to ECO_SWAPS, by default 5_eco_swaps.txt) and
+# applied to a fresh copy of the source database in a second (apply), which
+# writes 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_dir [file dirname [file normalize [info script]]]
-set routed $::env(RESULTS_DIR)/5_route_routed.odb
+set source_name [expr {[env_var_exists_and_non_empty ECO_SOURCE] ? $::env(ECO_SOURCE) : "5_route_routed.odb"}]
+set routed $::env(RESULTS_DIR)/$source_name
 if {![file exists $routed]} { file copy $::env(RESULTS_DIR)/5_route.odb $routed }
-load_design 5_route_routed.odb 5_route.sdc
+load_design $source_name 5_route.sdc
 
 # A SPEF names a net's inner nodes NET:N and an instance's pins INST:PIN, so
 # a net named as an instance loses its parasitics when the SPEF is read
@@ -20,7 +23,7 @@ load_design 5_route_routed.odb 5_route.sdc
 source $eco_dir/net_names.tcl
 set db    [ord::get_db]
 set block [ord::get_db_block]
-set swap_list $::env(RESULTS_DIR)/5_eco_swaps.txt
+set swap_list $::env(RESULTS_DIR)/[expr {[env_var_exists_and_non_empty ECO_SWAPS] ? $::env(ECO_SWAPS) : "5_eco_swaps.txt"}]
 
 # ===========================================================================
 # Apply
