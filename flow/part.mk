@@ -46,7 +46,7 @@ PART_CTS_KEY       = $(call part_key,$(PART_PLACE_KEY),$(addprefix $(PART_FLOW)/
 PART_GRT_KEY       = $(call part_key,$(PART_CTS_KEY),$(PART_FLOW)/grt_finish.tcl $(PART_FLOW)/forward_route.tcl)
 PART_ROUTE_KEY     = $(call part_key,$(PART_GRT_KEY),/dev/null)
 PART_ECO_KEY       = $(call part_key,$(PART_ROUTE_KEY) $(PART_ECO_MARGINS),flow/common/eco.tcl flow/common/route_eco.tcl flow/common/wire_type.tcl $(PART_FLOW)/func.sdc)
-PART_FINAL_KEY     = $(call part_key,$(PART_ECO_KEY),$(PART_FLOW)/final_finish.tcl flow/common/net_names.tcl flow/common/eco.tcl)
+PART_FINAL_KEY     = $(call part_key,$(PART_ECO_KEY) $(PART_ECO2_MARGINS),$(PART_FLOW)/final_finish.tcl flow/common/net_names.tcl flow/common/eco.tcl)
 PART_ABSTRACT_KEY  = $(call part_key,$(PART_FINAL_KEY),$(PART_FLOW)/abstract.tcl $(PART_FLOW)/forward_arc.py)
 PART_PLACED_VIEWS_KEY = $(call part_key,$(PART_PLACE_KEY),$(PART_FLOW)/abstract.tcl $(PART_FLOW)/forward_arc.py)
 PART_TREE_VIEWS_KEY   = $(call part_key,$(PART_CTS_KEY),$(PART_FLOW)/abstract.tcl $(PART_FLOW)/forward_arc.py)
@@ -131,14 +131,15 @@ $(PART_STAMPS)/route.%: $(PART_STAMPS)/grt.$(PART_GRT_KEY)
 # with more than 50 ps of slew at SS get a clone of their buffer.
 PART_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
                    ECO_CLOCK_SLEW=50 ECO_DRT_MODE=full
+# part_route_eco LOG STEM, MARGINS
 define part_route_eco
 	rm -f $(PART_RESULTS)/5_route_eco_pass.txt $(PART_RESULTS)/5_route_eco_drt.odb
-	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco \
-	  ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc $(PART_ECO_MARGINS)
+	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=$(1) \
+	  ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc $(2)
 	while [ -f $(PART_RESULTS)/5_route_eco_pass.txt ]; do \
 	  pass=$$(cat $(PART_RESULTS)/5_route_eco_pass.txt); \
-	  $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco_pass$$pass \
-	    ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc $(PART_ECO_MARGINS) ECO_RESUME=1 || exit 1; \
+	  $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=$(1)_pass$$pass \
+	    ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc $(2) ECO_RESUME=1 || exit 1; \
 	  [ "$$(cat $(PART_RESULTS)/5_route_eco_pass.txt 2>/dev/null)" != "$$pass" ] || exit 1; \
 	done
 endef
@@ -149,20 +150,34 @@ $(PART_STAMPS)/eco.%: $(PART_STAMPS)/route.$(PART_ROUTE_KEY)
 	  $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$phase \
 	    ECO_PHASE=$$phase ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc ECO_ROUNDS=4 || exit 1; \
 	done
-	$(call part_route_eco)
+	$(call part_route_eco,5_5_route_eco,$(PART_ECO_MARGINS))
 	touch $@
 
 # The GDS is streamed by the flow from its own results folder, since the
 # technology file finds the LEFs relative to the DEF.
-# The full route of the ECO stage costs a few ps of setup (3.5 ps in run
-# part_eco_full1), so its database (kept as 5_route_eco.odb) gets threshold
-# swaps of its own before the final report.
+# The ECO stage's full route gives every net, clock leaves included, a new
+# wire, on which its repairs had not been timed: in run part_eco_leaves1 one
+# long input net came out at 491 ps of slew (setup -94.8 ps) and two
+# sibling leaves 52 ps apart (hold -8.1 ps). Its database (kept as
+# 5_route_eco.odb) therefore gets threshold swaps against its own
+# extraction, then a second round of repairs on those wires, routed among
+# the kept wires (ECO_DRT_MODE=incremental), and swaps once more on that
+# result (kept as 5_route_eco2.odb) before the final report.
+PART_ECO2_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+                    ECO_DRT_MODE=incremental
 $(PART_STAMPS)/final.%: $(PART_STAMPS)/eco.$(PART_ECO_KEY)
 	rm -f $(PART_STAMPS)/final.* $(PART_STAMPS)/abstract.*
 	for phase in select apply; do \
 	  $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_$$phase \
 	    ECO_PHASE=$$phase ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc ECO_ROUNDS=4 \
 	    ECO_SOURCE=5_route_eco.odb ECO_SWAPS=5_eco_swaps_route.txt || exit 1; \
+	done
+	$(call part_route_eco,5_7_route_eco2,$(PART_ECO2_MARGINS))
+	cp $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route_eco2.odb
+	for phase in select apply; do \
+	  $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_8_eco_$$phase \
+	    ECO_PHASE=$$phase ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc ECO_ROUNDS=4 \
+	    ECO_SOURCE=5_route_eco2.odb ECO_SWAPS=5_eco_swaps_route2.txt || exit 1; \
 	done
 	$(PART_ORFS) do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/common/net_names.tcl
 	$(PART_ORFS) do-gds
