@@ -421,38 +421,43 @@ if {$resume} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set text [utl::teeStringEnd]
+  # Loads by database net. Names go through the timer's objects, since the
+  # database escapes the brackets of bus and array names. Pins of hardened
+  # blocks are left alone: a buffer halfway would stand inside the block.
   set long_loads [dict create]
   foreach {line pin} [regexp -all -line -inline {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
     set sta_pin [get_pins $pin]
     if {[get_property $sta_pin direction] ne "input"} continue
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $sta_pin] -filter "direction == output"] 0]
-    if {$driver eq "" || [get_property $driver direction] ne "output"} continue
-    dict set long_loads [get_full_name [get_nets -of_objects $sta_pin]] $pin $sta_pin
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getFirstOutput] eq "NULL"} continue
+    dict lappend long_loads $net [list $iterm $sta_pin]
   }
   set dbu [$block getDbUnitsPerMicron]
   set inserted 0
-  dict for {net_name loads} $long_loads {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net isDoNotTouch]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] dx dy
+  dict for {net loads} $long_loads {
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
     set sum_x 0
     set sum_y 0
-    dict for {name sta_pin} $loads {
-      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-      lassign [$inst getLocation] x y
+    set pins {}
+    foreach load $loads {
+      lassign $load iterm sta_pin
+      lassign [[$iterm getInst] getLocation] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
+      lappend pins $sta_pin
     }
-    set count [dict size $loads]
+    set count [llength $loads]
     set x [expr {($dx + $sum_x / double($count)) / 2.0 / $dbu}]
     set y [expr {($dy + $sum_y / double($count)) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets $net_name] -load_pins [dict values $loads] \
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list $x $y] -buffer_name "long_net_buffer_$inserted"
-    puts [format "ROUTE_ECO: long net %s: buffer at %.2f %.2f for %s" $net_name $x $y [dict keys $loads]]
+    puts [format "ROUTE_ECO: long net %s: buffer at %.2f %.2f for %d loads" [$net getName] $x $y $count]
     incr inserted
   }
+  # The design's limit stays set, so later counts also take in output
+  # ports, which have no limit of their own.
   set_max_transition $limit [current_design]
   puts "ROUTE_ECO: $inserted long nets buffered"
   route_eco_figures "after the long nets"
