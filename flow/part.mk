@@ -133,7 +133,7 @@ PART_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_
                    ECO_CLOCK_SLEW=50 ECO_DRT_MODE=full
 # part_route_eco LOG STEM, MARGINS
 define part_route_eco
-	rm -f $(PART_RESULTS)/5_route_eco_pass.txt $(PART_RESULTS)/5_route_eco_drt.odb
+	rm -f $(PART_RESULTS)/5_route_eco_pass.txt $(PART_RESULTS)/5_route_eco_drt.odb $(PART_RESULTS)/5_route_eco_done.txt
 	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=$(1) \
 	  ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc $(2)
 	while [ -f $(PART_RESULTS)/5_route_eco_pass.txt ]; do \
@@ -142,6 +142,7 @@ define part_route_eco
 	    ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc $(2) ECO_RESUME=1 || exit 1; \
 	  [ "$$(cat $(PART_RESULTS)/5_route_eco_pass.txt 2>/dev/null)" != "$$pass" ] || exit 1; \
 	done
+	@[ -f $(PART_RESULTS)/5_route_eco_done.txt ] || { echo "route_eco: $(1) wrote no database"; exit 1; }
 endef
 $(PART_STAMPS)/eco.%: $(PART_STAMPS)/route.$(PART_ROUTE_KEY)
 	rm -f $(PART_STAMPS)/eco.* $(PART_STAMPS)/final.* $(PART_STAMPS)/abstract.*

@@ -117,7 +117,9 @@ top-eco: top-route part-abstract
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/5_eco_swaps.txt, \
 	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) $(TOP_ECO_ARGS) RUN_LOG_NAME_STEM=5_4_eco_select ECO_PHASE=select ECO_ROUNDS=4 \
 	  && $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) $(TOP_ECO_ARGS) RUN_LOG_NAME_STEM=5_4_eco_apply ECO_PHASE=apply \
+	  && rm -f $(TOP_RESULTS)/5_route_eco_done.txt \
 	  && $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/route_eco.tcl) $(TOP_ECO_ARGS) $(TOP_ECO_MARGINS) RUN_LOG_NAME_STEM=5_5_route_eco \
+	  && test -f $(TOP_RESULTS)/5_route_eco_done.txt \
 	  && rm -f $(TOP_RESULTS)/5_route_eco.odb \
 	  && $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) $(TOP_ECO_ARGS) RUN_LOG_NAME_STEM=5_6_eco_select ECO_PHASE=select ECO_ROUNDS=4 \
 	    ECO_SOURCE=5_route_eco.odb ECO_SWAPS=5_eco_swaps_route.txt \

@@ -643,3 +643,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# The recipe checks for this file: a session that ends without it has
+# written nothing (run part_final7 ended so after its router, with status 0)
+set file [open $::env(RESULTS_DIR)/5_route_eco_done.txt w]
+puts $file [clock seconds]
+close $file
