@@ -69,3 +69,12 @@ part_eco_full1,2026-12-24,l2pc_part,"79f2739 (make part-abstract PART_CORES=8 on
 top_final_spine2,2026-12-24,l2pc_top,"79f2739 (make top-final TOP_CORES=7 on the views of part_eco_full1)",final (failed),,,,,,,,"ECO 1068 SLVT swaps (estimate -62.9 to -55.4 ps); the final report crashed with signal 11 in the GUI's clock tree viewer in the stock picture step, after every result had been written; record l2pc_clock_lanes"
 top_final_spine3,2026-12-24,l2pc_top,"410c985 (make top-final TOP_CORES=7; final_finish.tcl ends the session after its reports)",final,-47.6,-309.0,5.0,0,0,30239,,"final and GDS in 6 min; stage summary -13.3 / +5.0 ps; partition clock pins 353.2 to 366.9 ps at SS, 219.4 to 247.8 ps at FF; sign-off: setup -13.2 ps on 30 inputs from req3_addr[32] and -47.6 ps on two scan_in paths through feed-throughs, hold met at every corner, 51 slew pins, DRC and LVS clean; record l2pc_clock_lanes"
 top_eco_full_trial,2026-12-24,l2pc_top,"79f2739 scripts, scratch session on a copy of the routed top of top_route_spine2 with the partition's tree views",route (trial),,,,0,0,,,"eco.tcl swaps (982 cells, -51.8 to -21.0 ps), then route_eco.tcl with ECO_DRT_MODE=full: 62 new, 2 resized, 5 moved cells, slew misses 47 to 4 and setup -21.0 to -8.4 ps in the estimate; full route 1 h 22 min on 6 threads to 0 violations (24985 9360 8162 785 119 46 17 15 14 13 13 0); not a stage of the flow; record l2pc_clock_lanes"
+top_final4,2026-12-24,l2pc_top,"8135ff5 (make top-final TOP_CORES=7 on the routed top of top_route_spine2 and the views of part_eco_full1)",route (stopped),,,,,,,,"the top's ECO stage with route_eco.tcl's repairs and full route (estimate setup -55.4 to -46.8 ps, slew misses 51 to 4); stopped by the end of the session in the second iteration of the detailed router (9259 violations at 30%); record l2pc_view_derate_eco"
+part_eco_clone1,2026-12-24,l2pc_part,"bb0c232 plus the first clock-leaf and long-net steps (make part-abstract PART_CORES=7)",eco (stopped),,,,,,,,"ten clock nets cloned, six of them above the leaves (52 to 123 ps at SS); the repairs then timed those nets without wire and found 349 hold endpoints (458 hold buffers, against 76); three long-net buffers took a driver pin among their loads, which insert_buffer moved behind the buffer (two drivers on one net, seen in a scratch session); stopped in detailed routing; record l2pc_view_derate_eco"
+part_eco_clone2,2026-12-24,l2pc_part,"as part_eco_clone1 with leaves of registers only and input pins only",eco (stopped),,,,,,,,"one leaf cloned: the tree builder's dummy load (clkload10, an INVx3) on the gated leaf of u_queue.g_store[8] kept it out; stopped in detailed routing; record l2pc_view_derate_eco"
+part_eco_clone3,2026-12-24,l2pc_part,"31312e4 (make part-abstract PART_CORES=7)",eco (stopped),,,,,,,,"four leaves cloned (99.9, 76.6, 54.9 and 51.0 ps at SS), 23 long nets buffered, estimate +2.0 / +3.4 ps; stopped in detailed routing since eco.tcl, which the stage's key hashes, changed for the swaps after the full route; record l2pc_view_derate_eco"
+part_eco_leaves1,2026-12-24,l2pc_part,"dbf63f9 (make part-abstract PART_CORES=7 on the routed database of part_route_lanes5)",final,-94.8,-520.1,-8.1,0,0,30188,4323.4,"four clock leaves cloned, 23 long nets buffered, estimate +2.0 / +3.4 ps; full route 1 h 52 min on 7 threads beside the top's route, 16712 3851 3123 ... 31 15 12 12 12 0 violations; three swaps after it (-101.5 to -90.2 ps); sign-off FAIL: clocks pass (register spread 45.6 ps at SS, from 76.0), 3 slew pins (from 13) on one long input net rerouted at 491 ps, setup -94.8 ps on its 13 endpoints, hold -8.1 ps from sibling leaves 52 ps apart; record l2pc_view_derate_eco"
+top_eco_leaves1,2026-12-24,l2pc_top,"dbf63f9 (make top-final TOP_CORES=7 on the routed top of top_route6 and the views of part_eco_leaves1)",eco (failed),,,,,,,,"724 SLVT swaps; repairs to slew misses 1, hold +10.0 ps, setup stuck at -109.6 ps on the partition view's slc_upd_set path; stopped in the long-net step at findInst on a bracketed name (fixed in ae7ab71); record l2pc_view_derate_eco"
+top_route6,2026-12-24,l2pc_top,"bb0c232 (make top-route TOP_CORES=7 on the tree views of part_route_lanes5)",route,,,,0,0,,,"new SDC derate on the partition copies and no func setup from scan_in; tree -21.6 / +10.0 ps; global route -11.3 / +5.2 ps (from -17.8 / +0.9); detailed route to 0 violations; synthesis to routed top 1 h 58 min beside the partition's ECO; record l2pc_view_derate_eco"
+part_round2_trial,2026-12-24,l2pc_part,"dbf63f9 route_eco.tcl, scratch session on a copy of the final stage's swapped database of part_eco_leaves1",route (trial),,,,0,0,,,"second round of repairs on the routed wires (ECO_DRT_MODE=incremental): setup -90.2 to -13.6 ps and hold -8.1 to +6.6 ps in the estimate, 141 new cells, 4 long nets; 310 nets routed among the kept wires to 0 violations in 30 min (875 102 108 32 3 3 0); extracted -5.9 / +6.5 ps; record l2pc_view_derate_eco"
+part_final7,2026-12-24,l2pc_part,"f7b3164 (make part-abstract PART_CORES=7; the final stage with its second round of repairs)",final,-94.8,-520.1,-8.1,0,0,30188,4323.4,"swaps on the ECO result as in part_eco_leaves1; the second round's repairs and router as in part_round2_trial to the last digit (0 violations), then the session ended after the routing report with status 0 and wrote no database; the final report, GDS and views are those of part_eco_leaves1; sign-off OPEN with the rows of signoff/pending; record l2pc_view_derate_eco"
