@@ -131,6 +131,14 @@ $(PART_STAMPS)/route.%: $(PART_STAMPS)/grt.$(PART_GRT_KEY)
 # with more than 50 ps of slew at SS get a clone of their buffer.
 PART_ECO_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
                    ECO_CLOCK_SLEW=50 ECO_DRT_MODE=full
+# part_swaps LOG STEM, then for a round on the ECO's result its
+# ECO_SOURCE and ECO_SWAPS settings
+define part_swaps
+	for phase in select apply; do \
+	  $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(1)_$$phase \
+	    ECO_PHASE=$$phase ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc ECO_ROUNDS=4 $(2) || exit 1; \
+	done
+endef
 # part_route_eco LOG STEM, MARGINS
 define part_route_eco
 	rm -f $(PART_RESULTS)/5_route_eco_pass.txt $(PART_RESULTS)/5_route_eco_drt.odb $(PART_RESULTS)/5_route_eco_done.txt
@@ -147,10 +155,7 @@ endef
 $(PART_STAMPS)/eco.%: $(PART_STAMPS)/route.$(PART_ROUTE_KEY)
 	rm -f $(PART_STAMPS)/eco.* $(PART_STAMPS)/final.* $(PART_STAMPS)/abstract.*
 	rm -f $(PART_RESULTS)/5_route_eco.odb
-	for phase in select apply; do \
-	  $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$phase \
-	    ECO_PHASE=$$phase ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc ECO_ROUNDS=4 || exit 1; \
-	done
+	$(call part_swaps,5_4_eco)
 	$(call part_route_eco,5_5_route_eco,$(PART_ECO_MARGINS))
 	touch $@
 
@@ -168,18 +173,10 @@ PART_ECO2_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=10 ECO
                     ECO_DRT_MODE=incremental
 $(PART_STAMPS)/final.%: $(PART_STAMPS)/eco.$(PART_ECO_KEY)
 	rm -f $(PART_STAMPS)/final.* $(PART_STAMPS)/abstract.*
-	for phase in select apply; do \
-	  $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_$$phase \
-	    ECO_PHASE=$$phase ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc ECO_ROUNDS=4 \
-	    ECO_SOURCE=5_route_eco.odb ECO_SWAPS=5_eco_swaps_route.txt || exit 1; \
-	done
+	$(call part_swaps,5_6_eco,ECO_SOURCE=5_route_eco.odb ECO_SWAPS=5_eco_swaps_route.txt)
 	$(call part_route_eco,5_7_route_eco2,$(PART_ECO2_MARGINS))
 	cp $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route_eco2.odb
-	for phase in select apply; do \
-	  $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_8_eco_$$phase \
-	    ECO_PHASE=$$phase ECO_SDC=$(CURDIR)/$(PART_FLOW)/func.sdc ECO_ROUNDS=4 \
-	    ECO_SOURCE=5_route_eco2.odb ECO_SWAPS=5_eco_swaps_route2.txt || exit 1; \
-	done
+	$(call part_swaps,5_8_eco,ECO_SOURCE=5_route_eco2.odb ECO_SWAPS=5_eco_swaps_route2.txt)
 	$(PART_ORFS) do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/common/net_names.tcl
 	$(PART_ORFS) do-gds
 	touch $@
