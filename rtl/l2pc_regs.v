@@ -4,7 +4,7 @@
 module l2pc_regs (
     input  wire         clk,
     input  wire         reset,
-    input  wire         fabric_reset,
+    input  wire         crossing_reset,
 
     input  wire         request_toggle,
     output reg          acknowledge_toggle,
@@ -54,7 +54,6 @@ module l2pc_regs (
     localparam ADDR_ECC_COUNT   = 10'h007;
 
     // Crossing, core side
-    wire crossing_reset = reset || fabric_reset;
     wire request_sync;
 
     l2pc_sync #(

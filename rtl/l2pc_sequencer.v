@@ -106,11 +106,12 @@ module l2pc_sequencer (
                 settle <= settle + 5'd1;
             case (state)
                 IDLE: begin
-                    if (start_move) begin
+                    if (start_move && start_bist) begin
+                        refused <= 1'b1;
+                    end else if (start_move) begin
                         up_set   <= gain & gate_req;
                         walk_set <= lose;
                         state    <= |(gain & gate_req) ? UP_DROP : HOLD;
-                        refused  <= start_bist;
                     end else if (start_bist) begin
                         bist_target <= bist_partition;
                         state       <= bist_owned ? IDLE : BIST_SEND;

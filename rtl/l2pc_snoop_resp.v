@@ -89,21 +89,16 @@ module l2pc_snoop_resp (
     reg  [2:0] override_way;
 
     // A forward stops overriding once a request or fill write to its set
-    // and way is accepted after its snoop compared with the update queue.
-    // That write is newer, and the queue view or the array carries it.
-    // The accepted write arrives a cycle late, which lines it up with the
-    // queue compare of the snoops behind.
+    // and way is accepted at or after its snoop's P3 edge. That write is
+    // newer, and the queue view or the array carries it to every snoop
+    // behind. The accepted write arrives a cycle late, which lines it up
+    // with the snoop in P3 and with the list compare of the snoop in P2.
     wire [7:0] accepted_ways;
     wire [7:0] newer_now;
     wire [7:0] way_select;
-    reg  [7:0] newer;
 
     assign accepted_ways = accepted_valid ? (8'd1 << accepted_way) : 8'd0;
-    assign newer_now     = newer | ((accepted_set == p3_set) ? accepted_ways : 8'd0);
-
-    always @(posedge clk) begin
-        newer <= (accepted_set == p2_set) ? accepted_ways : 8'd0;
-    end
+    assign newer_now     = (accepted_set == p3_set) ? accepted_ways : 8'd0;
 
     wire [7:0] slot_overwritten;
 
@@ -111,14 +106,14 @@ module l2pc_snoop_resp (
     generate
         for (slot = 0; slot < 8; slot = slot + 1) begin : g_match
             assign slot_overwritten[slot] = accepted_ways[slot_way[slot]] & (accepted_set == slot_set[slot]);
-            assign early_match[slot] = slot_valid[slot] & ~slot_superseded[slot] & ~retire_slots[slot] &
-                                       (slot_set[slot] == p2_set) & (slot_tag[slot] == p2_tag);
+            assign early_match[slot] = slot_valid[slot] & ~slot_superseded[slot] & ~slot_overwritten[slot] &
+                                       ~retire_slots[slot] & (slot_set[slot] == p2_set) & (slot_tag[slot] == p2_tag);
             assign list_valid[slot]      = slot_valid[slot];
             assign list_set[8*slot +: 8] = slot_set[slot];
         end
     endgenerate
 
-    assign bypass = hit & ((newer & way_select) == 8'h00) & (p3_set == p2_set) & (p3_tag == p2_tag);
+    assign bypass = hit & ((newer_now & way_select) == 8'h00) & (p3_set == p2_set) & (p3_tag == p2_tag);
 
     always @(posedge clk) begin
         match <= bypass ? (8'd1 << tail) : early_match;
@@ -203,6 +198,13 @@ module l2pc_snoop_resp (
     assign clean_shared  = (p3_type == 4'b1000);
     assign clean_invalid = (p3_type == 4'b1001);
     assign make_invalid  = (p3_type == 4'b1101);
+
+    // codes outside the defined set are forwarded as ReadOnce
+    wire       defined_type;
+    wire [3:0] forward_type;
+
+    assign defined_type = (p3_type == 4'b0000) | read_shared | read_unique | clean_shared | clean_invalid | make_invalid;
+    assign forward_type = defined_type ? p3_type : 4'b0000;
 
     always @(*) begin
         if (read_shared)
@@ -300,7 +302,7 @@ module l2pc_snoop_resp (
                     slot_set[slot]  <= p3_set;
                     slot_way[slot]  <= way;
                     slot_tag[slot]  <= p3_tag;
-                    slot_type[slot] <= p3_type;
+                    slot_type[slot] <= forward_type;
                     slot_next[slot] <= next_state;
                 end
             end

@@ -367,6 +367,7 @@ module l2pc_top (
     wire fab_rst;
     wire fab_rst_core;
     wire core_rst_fab;
+    wire core_rst_returned;
 
     l2pc_reset_sync u_core_reset (
         .clk     (core_clk),
@@ -389,13 +390,39 @@ module l2pc_top (
         .q     (fab_rst_core)
     );
 
+    // Crossing reset handshake
+    // A core reset reaches the fabric side two or three fab_clk cycles late,
+    // after the shortest core reset has already ended. It is therefore held
+    // toward the fabric side until it comes back, and the core side of the
+    // crossing stays in reset until the fabric side has left it again, so
+    // neither side acts on a toggle from before the reset.
+    reg core_rst_crossing;
+
+    always @(posedge core_clk) begin
+        if (core_rst)
+            core_rst_crossing <= 1'b1;
+        else if (core_rst_returned)
+            core_rst_crossing <= 1'b0;
+    end
+
+    wire crossing_rst_core = core_rst || core_rst_crossing || core_rst_returned || fab_rst_core;
+
     l2pc_sync #(
         .WIDTH (1)
     ) u_core_reset_to_fab (
         .clk   (fab_clk),
         .reset (1'b0),
-        .d     (core_rst),
+        .d     (core_rst_crossing),
         .q     (core_rst_fab)
+    );
+
+    l2pc_sync #(
+        .WIDTH (1)
+    ) u_core_reset_returned (
+        .clk   (core_clk),
+        .reset (1'b0),
+        .d     (core_rst_fab),
+        .q     (core_rst_returned)
     );
 
     // -----------------------------------------------------------------------
@@ -433,21 +460,39 @@ module l2pc_top (
     wire [7:0]        ecc_corrected;
     wire [7:0]        ecc_uncorrectable;
 
+    // Stale words after a core reset
+    // The partitions take a core reset three cycles after the top, so words
+    // that they sent before it reach the top up to four cycles after its own
+    // reset asserts, after the end of a four-cycle reset. Their first words
+    // from after it arrive five cycles after the reset ends. The valid fields
+    // and levels are dropped until four cycles after the reset, which removes
+    // the first for any reset length and keeps the second. The mask comes
+    // straight from a register to keep it off the up link paths.
+    reg  [3:0] stale_window;
+    wire       up_live = !stale_window[0];
+
+    always @(posedge core_clk) begin
+        if (core_rst)
+            stale_window <= 4'b1111;
+        else
+            stale_window <= {1'b0, stale_window[3:1]};
+    end
+
     generate
         for (n = 0; n < 8; n = n + 1) begin : g_up_fields
-            assign req_credit[n]                 = up_flat[UP_W*n + UP_REQ_CREDIT];
-            assign snp_credit[n]                 = up_flat[UP_W*n + UP_SNP_CREDIT];
-            assign retire_valid[n]               = up_flat[UP_W*n + UP_RETIRE_VALID];
+            assign req_credit[n]                 = up_flat[UP_W*n + UP_REQ_CREDIT] && up_live;
+            assign snp_credit[n]                 = up_flat[UP_W*n + UP_SNP_CREDIT] && up_live;
+            assign retire_valid[n]               = up_flat[UP_W*n + UP_RETIRE_VALID] && up_live;
             assign retire_ticket_flat[5*n +: 5]  = up_flat[UP_W*n + UP_RETIRE_TICKET +: 5];
-            assign response_valid[n]             = up_flat[UP_W*n + UP_SNP_RESP_VALID];
+            assign response_valid[n]             = up_flat[UP_W*n + UP_SNP_RESP_VALID] && up_live;
             assign response_port[n]              = up_flat[UP_W*n + UP_SNP_RESP_PORT];
             assign response_flat[5*n +: 5]       = up_flat[UP_W*n + UP_SNP_RESP +: 5];
-            assign part_ready[n]                 = up_flat[UP_W*n + UP_READY];
-            assign walk_busy[n]                  = up_flat[UP_W*n + UP_WALK_BUSY];
-            assign bist_busy[n]                  = up_flat[UP_W*n + UP_BIST_BUSY];
+            assign part_ready[n]                 = up_flat[UP_W*n + UP_READY] && up_live;
+            assign walk_busy[n]                  = up_flat[UP_W*n + UP_WALK_BUSY] && up_live;
+            assign bist_busy[n]                  = up_flat[UP_W*n + UP_BIST_BUSY] && up_live;
             assign bist_fail_flat[8*n +: 8]      = up_flat[UP_W*n + UP_BIST_FAIL +: 8];
-            assign ecc_corrected[n]              = up_flat[UP_W*n + UP_ECC_CORRECTED];
-            assign ecc_uncorrectable[n]          = up_flat[UP_W*n + UP_ECC_UNCORRECTABLE];
+            assign ecc_corrected[n]              = up_flat[UP_W*n + UP_ECC_CORRECTED] && up_live;
+            assign ecc_uncorrectable[n]          = up_flat[UP_W*n + UP_ECC_UNCORRECTABLE] && up_live;
             // Gated by scan_en, so that no functional path runs from the
             // outer partitions' last flops to scan_out
             assign scan_out[4*n +: 4]            = up_flat[UP_W*n + UP_SCAN_OUT +: 4] & {4{scan_en}};
@@ -765,7 +810,7 @@ module l2pc_top (
     l2pc_regs u_regs (
         .clk                   (core_clk),
         .reset                 (core_rst),
-        .fabric_reset          (fab_rst_core),
+        .crossing_reset        (crossing_rst_core),
         .request_toggle        (request_toggle),
         .acknowledge_toggle    (acknowledge_toggle),
         .access_address        (access_address),

@@ -145,7 +145,7 @@ module l2pc_update (
 
     // an update that writes nothing leaves without an access
     assign main_request = head_valid & head_write & ~head_held;
-    assign pop          = head_valid & (~head_write | main_grant);
+    assign pop          = head_valid & ~head_held & (~head_write | main_grant);
     assign count_next   = count + {2'b00, push_main} - {2'b00, pop};
     assign head_next    = head + {1'b0, pop};
     assign bypass       = push_main & (tail == head_next);
@@ -168,7 +168,9 @@ module l2pc_update (
 
     // An update that writes a set and way with an older command answer
     // still queued waits until every older answer has been written, so the
-    // two FIFOs never reorder writes to one entry.
+    // two FIFOs never reorder writes to one entry. A forward's SNP update
+    // waits in the same way even when it writes nothing, so the forward
+    // keeps overriding the old entry until the command's invalidate lands.
     reg  [3*DEPTH-1:0] entry_hold;
     wire [3*DEPTH-1:0] hold_next;
     wire [DEPTH-1:0]   command_conflict;
@@ -194,7 +196,8 @@ module l2pc_update (
         end
     endgenerate
 
-    assign hold_start = (slc_upd_write & (command_conflict != {DEPTH{1'b0}})) ? command_count_next : 3'd0;
+    assign hold_start = ((slc_upd_write | (slc_upd_kind == KIND_SNP)) & (command_conflict != {DEPTH{1'b0}})) ?
+                        command_count_next : 3'd0;
 
     always @(posedge clk) begin
         entry_hold <= hold_next;
@@ -237,8 +240,13 @@ module l2pc_update (
     // ------------------------------------------------------------------
     // Every accepted write not yet issued, youngest last, so the latest
     // write to a way wins. The head granted in this cycle still counts,
-    // because it lands after the read it is compared with.
+    // because it lands after the read it is compared with. The update
+    // accepted at the end of this cycle is the youngest of all, since it is
+    // accepted before the read's P3 edge.
     wire [DEPTH-1:0] live;
+    wire             arriving;
+
+    assign arriving = push_main & slc_upd_write & (slc_upd_set == pending_set);
 
     generate
         for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_live
@@ -271,6 +279,10 @@ module l2pc_update (
                         found  = 1'b1;
                         newest = entry_word[position];
                     end
+                end
+                if (arriving & (slc_upd_way == WAY)) begin
+                    found  = 1'b1;
+                    newest = word;
                 end
             end
 

@@ -99,8 +99,8 @@ reason = "asynchronous reset pins, each sampled only by its domain's two-flop re
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.second", "u_fab_reset.second"]
-reason = "each domain's synchronized reset enters the other domain through a two-flop synchronizer"
+from   = ["core_rst_crossing", "u_fab_reset.second", "u_core_reset_to_fab.stage"]
+reason = "each domain's synchronized reset enters the other domain through a two-flop synchronizer, and the core reset taken by the fabric side returns to the core through another, which ends the crossing's reset handshake"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -245,6 +245,8 @@ module l2pc_ref_model (
   int          stat_ahb;
   int          stat_ahb_err;
   int          stat_ovl;
+  int          stat_order_errors = 0;
+  int          stat_bad_types    = 0;
   int          trace_set      = -1;
   int          trace_slice    = -1;
   int          max_snoop_age  = 400;
@@ -738,6 +740,16 @@ module l2pc_ref_model (
       return;
     end
     dv.line = line; dv.t_rq = pend[st][found].t_rq; dv.t_del = cyc;
+
+    // one stream's requests reach a slice in stream order
+    if (!move_active)
+      for (int i = 0; i < found; i++)
+        if (cur[bucket_of(pend[st][i].line)] == n) begin
+          stat_order_errors++;
+          fail($sformatf("slice %0d: request line %h id %h of stream %0d arrived ahead of the older line %h id %h",
+                         n, line, slc_req_id[n][7:0], st, pend[st][i].line, pend[st][i].id));
+          break;
+        end
     if (n == trace_slice && line[7:0] == trace_set)
       note($sformatf("trace: slice %0d request line %h op %0d ticket %0d (port cycle %0d)", n, line, slc_req_op[n], t, dv.t_rq));
     pend[st].delete(found);
@@ -792,6 +804,12 @@ module l2pc_ref_model (
       note($sformatf("trace: slice %0d forward set %0d way %0d tag %h type %b", n, f.set, f.way, f.tag, f.typ));
     fwdq[n].push_back(fid);
     stat_fwd++;
+    // Undefined codes must reach the slice as ReadOnce. Only the first miss is reported, because
+    // random snoops repeat it.
+    if (snoop_class(f.typ) != f.typ) begin
+      stat_bad_types++;
+      if (stat_bad_types == 1) fail($sformatf("slice %0d: forward with the undefined snoop type %b, expected 0000", n, f.typ));
+    end
     if (pwr_gate_ack[n]) fail($sformatf("slice %0d: snoop forward while gated", n));
     foreach (exp_fwd[i]) if (fwd_matches(fid, exp_fwd[i], n)) begin
       link(exp_fwd[i], fid);
@@ -1208,8 +1226,8 @@ module l2pc_ref_model (
     /*verilator no_inline_task*/
     int b;
     if (a[11:2] == REG_COMMAND[11:2]) begin
-      if (wd[0] && wd[1]) note("COMMAND with move and BIST together");
-      if (wd[0]) begin
+      if (wd[0] && wd[1]) note("COMMAND with move and BIST together refused (expected)");
+      else if (wd[0]) begin
         if (move_active || bist_active) note("move command refused (expected)");
         else start_move();
       end else if (wd[1]) begin
@@ -1395,6 +1413,7 @@ module l2pc_ref_model (
              stat_req_port, stat_req_slice, stat_snoops, stat_hits, stat_ovl, stat_fwd);
     $display("scoreboard: %0d walker commands (%0d forced, %0d found their line gone), %0d AHB transfers (%0d ERROR), %0d moves",
              stat_cmds, stat_force, stat_cmd_nop, stat_ahb, stat_ahb_err, moves_done);
+    if (stat_bad_types > 1) $display("scoreboard: %0d forwards with an undefined snoop type", stat_bad_types);
   endfunction
 
 endmodule

@@ -344,7 +344,7 @@ module l2pc_slice_model #(
       for (int i = mems.size() - 1; i >= 0; i--) if (mems[i].due <= now) mems.delete(i);
 
       // fills that are due and whose victim data has left
-      if (!slc_fill_hold[INDEX]) begin
+      if (!slc_fill_hold[INDEX] || (slc_fill_release[INDEX] >= 0 && now >= slc_fill_release[INDEX])) begin
         for (int i = 0; i < fills.size(); i++)
           if (fills[i].due <= now && (fills[i].mem_seq == 0 || !mem_pending(fills[i].mem_seq))) begin
             u.set = 8'(fills[i].set); u.way = 3'(fills[i].way); u.tag = fills[i].tag; u.state = fills[i].state;

@@ -306,10 +306,18 @@ module l2pc_tb;
   // ===========================================================================
   // Slices, scoreboard
   // ===========================================================================
+  // The slices leave a core reset through two flops, as the block does. A slice that followed the
+  // pin would leave a four-cycle reset before the partitions' slice outputs reach their reset
+  // values at the sixth edge, and take a request sent before the reset.
+  logic [1:0] slice_reset_sync = 2'b00;
+  logic       slice_rst_n;
+  always @(posedge core_clk) slice_reset_sync <= {slice_reset_sync[0], core_rst_n};
+  assign slice_rst_n = core_rst_n && slice_reset_sync == 2'b11;
+
   for (genvar n = 0; n < 8; n++) begin : g_slice
     l2pc_slice_model #(.INDEX(n)) u_slice (
       .clk        (core_clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (slice_rst_n),
       .gated      (seen_pwr_gate_ack[n]),
       .req_valid  (seen_slc_req_valid[n]),
       .req_ready  (slc_req_ready[n]),
@@ -520,6 +528,7 @@ module l2pc_tb;
     logic [39:0] addr;
     logic [3:0]  typ;
     int          key;
+    int          at;
   } sq_t;
 
   sq_t         sq_q [2][$];
@@ -538,12 +547,13 @@ module l2pc_tb;
   int          sq_count [2];
   int          acready_low_at_12 [2];
   int          max_owed [2];
+  int          cr_unowed [2];
 
   initial begin
     for (int p = 0; p < 2; p++) begin
       ac_valid[p] = 0; ac_addr[p] = '0; ac_snoop[p] = '0; ac_prot[p] = '0; cr_ready[p] = 1; ac_line[p] = '1;
       sq_rate[p] = 0; cr_mode[p] = 0; cr_pct[p] = 100; sq_tcv[p] = -1; sq_count[p] = 0;
-      acready_low_at_12[p] = 0; max_owed[p] = 0;
+      acready_low_at_12[p] = 0; max_owed[p] = 0; cr_unowed[p] = 0;
     end
     sq_pool = '{buckets: '1, set_lo: 0, set_hi: 255, tags: 6, tag_base: 0};
     sq_inval_pct = 20;
@@ -594,9 +604,10 @@ module l2pc_tb;
       if (seen_cr_valid[p] === 1'b1 && cr_ready[p] && core_rst_n && sq_out[p].size() > 0) begin
         key = sq_out[p].pop_front();
         res_resp[key] = seen_cr_resp[p];
-        res_lat[key] = sq_tcv[p] - sq_out_tac[p].pop_front();
+        res_tac[key] = sq_out_tac[p].pop_front();
+        res_lat[key] = sq_tcv[p] - res_tac[key];
         sq_tcv[p] = -1;
-      end
+      end else if (seen_cr_valid[p] === 1'b1 && cr_ready[p] && core_rst_n) cr_unowed[p]++;
       // request
       load = !ac_valid[p] || (seen_ac_ready[p] === 1'b1);
       if (ac_valid[p] && seen_ac_ready[p] === 1'b1 && core_rst_n) begin
@@ -607,13 +618,13 @@ module l2pc_tb;
       if (sq_out[p].size() > max_owed[p]) max_owed[p] = sq_out[p].size();
       if (ac_valid[p] && seen_ac_ready[p] !== 1'b1 && sq_out[p].size() == 12) acready_low_at_12[p]++;
       if (load) begin
-        if (sq_q[p].size() > 0) begin
+        if (sq_q[p].size() > 0 && cycle >= sq_q[p][0].at) begin
           sq_t r;
           r = sq_q[p].pop_front();
           ac_valid[p] <= 1; ac_addr[p] <= r.addr; ac_snoop[p] <= r.typ; ac_prot[p] <= 3'($urandom_range(7));
           ac_key[p] = r.key;
           ac_line[p] = r.addr[39:7];
-        end else if (sq_rate[p] > 0 && $urandom_range(99) < sq_rate[p] && pick_snoop_line(p, line)) begin
+        end else if (sq_q[p].size() == 0 && sq_rate[p] > 0 && $urandom_range(99) < sq_rate[p] && pick_snoop_line(p, line)) begin
           ac_valid[p] <= 1; ac_addr[p] <= {line, 7'($urandom_range(127))};
           ac_snoop[p] <= random_snoop_type(); ac_prot[p] <= 3'($urandom_range(7));
           ac_key[p] = sq_key++;
@@ -641,11 +652,13 @@ module l2pc_tb;
     end
   end
 
-  function automatic int push_snoop(int p, logic [32:0] line, logic [3:0] typ);
+  // A snoop given a cycle is offered from then on, for its AC handshake one cycle later.
+  function automatic int push_snoop(int p, logic [32:0] line, logic [3:0] typ, int at = 0);
     sq_t r;
     r.addr = {line, 7'($urandom_range(127))};
     r.typ = typ;
     r.key = sq_key++;
+    r.at = at;
     sq_q[p].push_back(r);
     return r.key;
   endfunction
@@ -711,12 +724,13 @@ module l2pc_tb;
   int          ahb_key;
   int          ahb_errors_seen;
   bit          ahb_aborted;
+  int          ahb_okays;
 
   initial begin
     ahb_hsel = 0; ahb_haddr = '0; ahb_htrans = '0; ahb_hwrite = 0; ahb_hsize = 3'd2;
     ahb_hburst = '0; ahb_hprot = 4'b0011; ahb_hwdata = '0;
     scan_en = 0; test_mode = 0; scan_in = '0;
-    ahb_errors_seen = 0; ahb_key = 0; ahb_addr_busy = 0; ahb_data_busy = 0;
+    ahb_errors_seen = 0; ahb_key = 0; ahb_addr_busy = 0; ahb_data_busy = 0; ahb_okays = 0;
   end
 
   function automatic void ahb_finish(ahb_op_t op, logic [31:0] rdata, bit err, bit aborted);
@@ -725,7 +739,11 @@ module l2pc_tb;
     r.err = err;
     r.aborted = aborted;
     ahb_done[op.key] = r;
+    if (!err && !aborted) ahb_okays++;
   endfunction
+
+  // transfers done since the crossing was last reset
+  always @(negedge core_rst_n) ahb_okays = 0;
 
   // Transfers are taken from ahb_q. A single waits for the bus to be free, a
   // sequential beat follows its burst straight away.
@@ -735,6 +753,7 @@ module l2pc_tb;
       if (ahb_data_busy) ahb_finish(ahb_data_op, '0, 1, 1);
       ahb_addr_busy = 0;
       ahb_data_busy = 0;
+      ahb_okays = 0;
       ahb_hsel <= 0; ahb_htrans <= 2'b00; ahb_hwrite <= 0;
     end else if (seen_ahb_hready === 1'b1) begin
       if (ahb_data_busy) ahb_finish(ahb_data_op, seen_ahb_hrdata, seen_ahb_hresp, 0);
@@ -911,6 +930,23 @@ module l2pc_tb;
     fab_rst_n = level;
   endtask
 
+  // low for exactly n core cycles
+  task automatic pulse_core_reset(int n);
+    drive_core_reset(0);
+    repeat (n - 1) @(negedge core_clk);
+    drive_core_reset(1);
+  endtask
+
+  task automatic wait_core_okay(string what);
+    logic [31:0] rd;
+    bit          err;
+    for (int tries = 0; tries < 20; tries++) begin
+      ahb_xfer(0, REG_ID, '0, rd, err);
+      if (!err) return;
+    end
+    fail($sformatf("%s: no OKAY response after the core reset", what));
+  endtask
+
   task automatic reset_binding_array(output int nexts [64]);
     for (int b = 0; b < 64; b++) nexts[b] = b % 8;
   endtask
@@ -948,6 +984,11 @@ module l2pc_tb;
   int slc_deliveries [8];
   int slc_forwards [8];
   int slc_main_updates [8];
+  int slc_snp_answers [8];
+  int slc_fill_cycle [8];
+  logic [3:0]  slc_forward_type [8];
+  logic [2:0]  slc_forward_way [8];
+  logic [24:0] slc_forward_tag [8];
 
   task automatic wait_commands(int n, int count, int limit = 2000);
     int t0;
@@ -974,6 +1015,8 @@ module l2pc_tb;
       slc_deliveries[n] = 0;
       slc_forwards[n] = 0;
       slc_main_updates[n] = 0;
+      slc_snp_answers[n] = 0;
+      slc_fill_cycle[n] = -1;
     end
   end
 
@@ -996,9 +1039,17 @@ module l2pc_tb;
         end
       end
       if (seen_slc_req_valid[n] === 1'b1 && seen_slc_req_ready[n]) slc_deliveries[n]++;
-      if (seen_slc_snp_valid[n] === 1'b1 && seen_slc_snp_ready[n]) slc_forwards[n]++;
-      if (seen_slc_upd_valid[n] === 1'b1 && seen_slc_upd_ready[n] && seen_slc_upd_kind[n] != 2'(KIND_CMD))
-        slc_main_updates[n]++;
+      if (seen_slc_snp_valid[n] === 1'b1 && seen_slc_snp_ready[n]) begin
+        slc_forwards[n]++;
+        slc_forward_type[n] = seen_slc_snp_type[n];
+        slc_forward_way[n]  = seen_slc_snp_way[n];
+        slc_forward_tag[n]  = seen_slc_snp_tag[n];
+      end
+      if (seen_slc_upd_valid[n] === 1'b1 && seen_slc_upd_ready[n]) begin
+        if (seen_slc_upd_kind[n] != 2'(KIND_CMD)) slc_main_updates[n]++;
+        if (seen_slc_upd_kind[n] == 2'(KIND_SNP)) slc_snp_answers[n]++;
+        if (seen_slc_upd_kind[n] == 2'(KIND_FILL)) slc_fill_cycle[n] = cycle;
+      end
     end
   end
 
@@ -1038,9 +1089,12 @@ module l2pc_tb;
     int          lat_min, lat_max, lat;
     logic [4:0]  resp, exp;
     logic [1:0]  st;
+    logic [32:0] dirty [8];
+    logic [3:0]  codes [8];
     $display("latency: uncontended snoops to every partition from both ports, hits and misses, exact crresp and one latency for all");
     watchdog_cycles = 12000;
     types = '{SNP_READ_ONCE, SNP_READ_SHARED, SNP_CLEAN_INVALID, SNP_CLEAN_SHARED};
+    codes = '{4'd4, 4'd5, 4'd6, 4'd10, 4'd11, 4'd12, 4'd14, 4'd15};
     init_bench();
     wait_ready(8'hFF);
     note("partitions ready");
@@ -1075,6 +1129,26 @@ module l2pc_tb;
     $display("FIGURE snoop_latency %0d", lat_max);
     if (lat_max > 10) fail($sformatf("snoop latency %0d exceeds 10", lat_max));
     if (lat_min != lat_max) fail("uncontended snoops differ in latency, so AC order is not kept by path length");
+
+    // undefined snoop codes, one per partition, on lines in M
+    $display("latency: undefined acsnoop codes to lines in M, answered and forwarded as ReadOnce");
+    for (int n = 0; n < 8; n++) begin
+      dirty[n] = slice_line(n, 5, 90 + n, 40 + n);
+      push_req(n % 4, dirty[n], OP_WRITE);
+    end
+    wait_quiet();
+    for (int n = 0; n < 8; n++) begin
+      int    forwards;
+      string what;
+      what = $sformatf("undefined snoop code %b to a line in M", codes[n]);
+      forwards = slc_forwards[n];
+      expect_snoop(n % 2, dirty[n], codes[n], snoop_resp(SNP_READ_ONCE, ST_M, 0), what);
+      wait_quiet();
+      if (slc_forwards[n] - forwards != 1) fail($sformatf("%s: %0d forwards to slice %0d", what, slc_forwards[n] - forwards, n));
+      else if (slc_forward_type[n] !== SNP_READ_ONCE)
+        fail($sformatf("%s: forward carried slc%0d_snp_type %b, expected 0000", what, n, slc_forward_type[n]));
+      if (slice_state_of(n, dirty[n]) != ST_M) fail($sformatf("%s: line left in %s", what, state_name(slice_state_of(n, dirty[n]))));
+    end
     finish_test();
   endtask
 
@@ -1237,6 +1311,58 @@ module l2pc_tb;
       slc_fill_min[n] = 6; slc_fill_max[n] = 30;
       expect_snoop(n % 2, make_line(40 + n, 70, 500 + n), SNP_READ_ONCE, 5'b11001,
                    $sformatf("slice %0d fill written after three queued CMD answers", n));
+    end
+
+    // A lone CMD answer waits while the walker reads sets 1 to 254. Two snoops to its line follow
+    // each other in that window, the second after the first's response and its SNP update. The
+    // first hits the old entry in M and takes the dirty line, so the second must never be answered
+    // from that entry. After a ReadShared the forward's S is allowed while it is listed.
+    $display("walk: sparse walk with the CMD answer of a dirty line waiting, then two snoops to that line");
+    for (int r = 0; r < 2; r++) begin
+      int          b, p, t0, key, answers, forwards;
+      logic [32:0] x;
+      logic [4:0]  early, late;
+      string       what;
+      b = 56 + r;
+      p = b % 8;
+      x = make_line(b, 0, 70 + r);
+      if (r) what = "ReadShared then ReadShared";
+      else what = "ReadUnique then ReadShared";
+      push_req(0, x, OP_WRITE);
+      push_req(1, make_line(b, 255, 80 + r), OP_WRITE);
+      wait_quiet();
+      if (slice_state_of(p, x) != ST_M) fail($sformatf("walk, %s: setup line not in M", what));
+      clear_wb_monitor();
+      nexts[b] = (p + 2) % 8;
+      start_move(nexts);
+      t0 = cycle;
+      while (!(seen_slc_upd_valid[p] === 1'b1 && seen_slc_upd_ready[p] && seen_slc_upd_kind[p] == 2'(KIND_CMD) &&
+               seen_slc_upd_write[p] && seen_slc_upd_set[p] == 8'd0) && cycle - t0 < 3000) @(posedge core_clk);
+      if (cycle - t0 >= 3000) fail($sformatf("walk, %s: no CMD answer for set 0 of slice %0d", what, p));
+
+      answers = slc_snp_answers[p];
+      forwards = slc_forwards[p];
+      key = push_snoop(0, x, r ? SNP_READ_SHARED : SNP_READ_UNIQUE);
+      wait_snoop(key, early, lat);
+      if (early !== (r ? 5'b11101 : 5'b10101))
+        fail($sformatf("walk, %s: first snoop answered %05b, expected %05b from the old entry in M", what, early,
+                       r ? 5'b11101 : 5'b10101));
+      t0 = cycle;
+      while (slc_snp_answers[p] == answers && cycle - t0 < 200) @(posedge core_clk);
+      if (slc_forwards[p] - forwards != 1)
+        fail($sformatf("walk, %s: %0d forwards to slice %0d for the first snoop", what, slc_forwards[p] - forwards, p));
+      if (slc_snp_answers[p] == answers) fail($sformatf("walk, %s: the first snoop's forward was never answered", what));
+
+      key = push_snoop(1, x, SNP_READ_SHARED);
+      wait_snoop(key, late, lat);
+      note($sformatf("walk, %s: answered %05b, then %05b", what, early, late));
+      if (wb_count[p] != 1) fail($sformatf("walk, %s: the walk reached set 255 before the second snoop was answered", what));
+      if (r == 0 && late !== 5'b00000)
+        fail($sformatf("walk, %s: second snoop answered %05b, expected 00000", what, late));
+      if (r == 1 && late !== 5'b00000 && late !== 5'b01001)
+        fail($sformatf("walk, %s: second snoop answered %05b after the first got %05b, expected 00000 or 01001",
+                       what, late, early));
+      wait_move_done();
     end
     finish_test();
   endtask
@@ -1463,6 +1589,86 @@ module l2pc_tb;
     if (!seen_pwr_gate_ack[7]) fail("core_reset: acknowledge of slice 7 fell too early for this case");
     wait_ready(8'hFF, 3000);
     cycles(400);
+
+    // The crossing across the same reset, at several phases of fab_clk. Each write is made the
+    // odd transfer since the last reset, which leaves the crossing's request toggle high.
+    $display("core_reset: four-cycle core resets after an IRQ_ENABLE or BIND write, and with a write in its data phase");
+    for (int phase = 0; phase < 4; phase++)
+      for (int c = 0; c < 3; c++) begin
+        string       what;
+        int          key;
+        bit          aborted, error;
+        logic [31:0] rdata;
+        what = $sformatf("four-cycle core reset at phase %0d", phase);
+        if (ahb_okays % 2 == 1) reg_expect(REG_ID, ID_VALUE, '1, "ID");
+        if (c < 2) begin
+          if (c == 0) reg_write(REG_IRQ_ENABLE, 32'h1F);
+          else reg_write(REG_BIND + 12'h4, 32'h5);
+          cycles(20);
+          @(posedge fab_clk);
+          repeat (phase) @(posedge core_clk);
+          pulse_core_reset(4);
+          // the bus stays idle after the reset, as software waits for it to end
+          cycles(20);
+        end else begin
+          // the reset asserts in the first fab_clk cycle of the write's data phase
+          key = ahb_push(1, REG_IRQ_ENABLE, 32'h1C, 3'd2, 3'b000, 0);
+          do @(posedge fab_clk);
+          while (!(seen_ahb_hsel && seen_ahb_htrans[1] && seen_ahb_hready && seen_ahb_hwrite &&
+                   seen_ahb_haddr == REG_IRQ_ENABLE));
+          repeat (phase % 2) @(posedge core_clk);
+          pulse_core_reset(4);
+          ahb_wait(key, rdata, error, aborted);
+          if (!error) fail($sformatf("%s: write of IRQ_ENABLE in its data phase at the reset answered OKAY", what));
+          cycles(20);
+        end
+        wait_core_okay(what);
+        case (c)
+          0: reg_expect(REG_IRQ_ENABLE, 32'h0, '1, {what, ", IRQ_ENABLE written 1F before it"});
+          1: reg_expect(REG_BIND + 12'h4, 32'h11, '1, {what, ", BIND[1] written 5 before it"});
+          default: reg_expect(REG_IRQ_ENABLE, 32'h0, '1, {what, ", IRQ_ENABLE written 1C in the data phase"});
+        endcase
+      end
+    wait_ready(8'hFF);
+
+    // shortest core reset in full traffic
+    $display("core_reset: core reset of exactly four cycles with every stream and snoop port busy");
+    for (int r = 0; r < 6; r++) begin
+      string what;
+      int    orders, t0;
+      bit    stuck;
+      what = $sformatf("four-cycle core reset %0d in traffic", r);
+      for (int s = 0; s < 4; s++) rq_rate[s] = 70;
+      for (int p = 0; p < 2; p++) sq_rate[p] = 50;
+      cycles(120 + 13 * r);
+      for (int p = 0; p < 2; p++) cr_unowed[p] = 0;
+      orders = u_ref.stat_order_errors;
+      pulse_core_reset(4);
+      cycles(40);
+      for (int p = 0; p < 2; p++)
+        if (cr_unowed[p] != 0) fail($sformatf("%s: snp%0d returned %0d responses with no snoop owed", what, p, cr_unowed[p]));
+      wait_core_okay(what);
+      wait_ready(8'hFF);
+      cycles(150);
+
+      // every snoop taken and answered once traffic stops
+      traffic_off();
+      t0 = cycle;
+      while ((ac_valid[0] || ac_valid[1] || sq_out[0].size() > 0 || sq_out[1].size() > 0) && cycle - t0 < 300)
+        @(posedge core_clk);
+      stuck = 0;
+      for (int p = 0; p < 2; p++) begin
+        if (ac_valid[p] || sq_out[p].size() > 0) begin
+          fail($sformatf("%s: snp%0d still busy 300 cycles after traffic stopped (acready %0d, snoop offered %0d, %0d responses owed)",
+                         what, p, seen_ac_ready[p], ac_valid[p], sq_out[p].size()));
+          stuck = 1;
+        end
+        if (cr_unowed[p] != 0) fail($sformatf("%s: snp%0d returned %0d responses with no snoop owed", what, p, cr_unowed[p]));
+      end
+      if (u_ref.stat_order_errors != orders)
+        fail($sformatf("%s: %0d requests reached their slice out of stream order", what, u_ref.stat_order_errors - orders));
+      if (!stuck) wait_quiet();
+    end
     finish_test();
   endtask
 
@@ -1663,6 +1869,58 @@ module l2pc_tb;
     expect_snoop(0, v[3], SNP_READ_ONCE, 5'b00000, "victim after the fill");
     slc_force_victim[p] = -1;
     slc_fill_min[p] = 6; slc_fill_max[p] = 30; slc_mem_min[p] = 4; slc_mem_max[p] = 20;
+    slc_read_shared_pct = 25;
+
+    // FILL accepted 2 to 7 edges after a ReadShared's AC handshake. The snoop reaches P3 at edge
+    // 6, so it must see a fill accepted up to edge 5 and must not see one accepted at edge 6 or 7.
+    $display("conflicts: FILL update accepted at edges 2 to 7 of a snoop to the filled line or to its victim");
+    slc_read_shared_pct = 0;
+    for (int k = 2; k <= 7; k++)
+      for (int to_victim = 0; to_victim < 2; to_victim++) begin
+        int          n, way, base, forwards, offset, seen;
+        logic [32:0] victim, filled, target;
+        logic [4:0]  exp;
+        string       what;
+        n = (2 * k + to_victim) % 8;
+        victim = slice_line(n, 6, 142 + 2 * (k - 2) + to_victim, 110);
+        filled = slice_line(n, 7, 142 + 2 * (k - 2) + to_victim, 111);
+        target = to_victim ? victim : filled;
+        if (to_victim) what = $sformatf("FILL at edge %0d, snoop to the released victim", k);
+        else what = $sformatf("FILL at edge %0d, snoop to the filled line", k);
+        push_req(k % 4, victim, OP_READ_UNIQUE);
+        wait_quiet();
+        way = -1;
+        for (int w = 0; w < 8; w++) if (slice_st[n][victim[7:0]][w] == ST_E && slice_tag[n][victim[7:0]][w] == victim[32:8]) way = w;
+        if (way < 0) fail($sformatf("%s: victim line %h not in E at slice %0d", what, victim, n));
+        slc_force_victim[n] = way;
+        slc_fill_hold[n] = 1;
+        slc_fill_min[n] = 1; slc_fill_max[n] = 1;
+        push_req((k + 1) % 4, filled, OP_READ);
+        cycles(20);
+
+        base = cycle + 10;
+        forwards = slc_forwards[n];
+        key = push_snoop(to_victim, target, SNP_READ_SHARED, base);
+        slc_fill_release[n] = base + k;
+        wait_snoop(key, resp, lat);
+        cycles(12);
+        offset = slc_fill_cycle[n] - res_tac[key];
+        if (offset != k) fail($sformatf("%s: FILL accepted %0d edges after the AC handshake", what, offset));
+
+        seen = (k <= 5);
+        exp = (seen != to_victim) ? 5'b11001 : 5'b00000;
+        if (resp !== exp) fail($sformatf("%s: crresp %05b, expected %05b", what, resp, exp));
+        if (slc_forwards[n] - forwards != (exp != 0))
+          fail($sformatf("%s: %0d forwards for crresp %05b", what, slc_forwards[n] - forwards, resp));
+        else if (exp != 0 && (slc_forward_way[n] != way || slc_forward_tag[n] != target[32:8]))
+          fail($sformatf("%s: forward names way %0d tag %h, expected way %0d tag %h", what, slc_forward_way[n],
+                         slc_forward_tag[n], way, target[32:8]));
+        wait_quiet();
+        slc_force_victim[n] = -1;
+        slc_fill_hold[n] = 0;
+        slc_fill_release[n] = -1;
+        slc_fill_min[n] = 6; slc_fill_max[n] = 30;
+      end
     slc_read_shared_pct = 25;
 
     // snoops queued behind a waiting snoop keep their types
@@ -2101,6 +2359,7 @@ module l2pc_tb;
     int nexts [64];
     logic [31:0] rd, burst [4];
     logic [11:0] unl [6];
+    logic [31:0] both [2];
     bit err;
     $display("regs: every register, unlisted reads, W1C, interrupt line, narrow and burst accesses, refused command and BIND write during a move");
     watchdog_cycles = 20000;
@@ -2118,6 +2377,7 @@ module l2pc_tb;
     reg_expect(REG_ECC_COUNT, 32'h0, '1, "ECC_COUNT after reset");
     for (int b = 0; b < 64; b++) reg_expect(REG_BIND + 12'(4 * b), 32'((b % 8) * 17), '1, "BIND after reset");
     unl = '{12'h020, 12'h024, 12'h0FC, 12'h200, 12'h7FC, 12'hFFC};
+    both = '{32'h03, 32'h23};
     foreach (unl[i]) begin
       reg_write(unl[i], 32'hFFFFFFFF);
       reg_expect(unl[i], 32'h0, '1, "unlisted address");
@@ -2134,6 +2394,37 @@ module l2pc_tb;
     cycles(20);
     reg_expect(REG_STATUS, 32'h0, 32'h3, "COMMAND without a start bit");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1F, "no interrupt from a COMMAND without a start bit");
+
+    // both start bits, with bucket 6 bound elsewhere so that a move would show
+    foreach (both[i]) begin
+      string what;
+      int    t0, busy;
+      what = $sformatf("COMMAND %h with both start bits", both[i]);
+      reg_write(REG_BIND + 12'h18, 32'h3);
+      clear_wb_monitor();
+      reg_write(REG_COMMAND, both[i]);
+      reg_expect(REG_STATUS, 32'h0, 32'h3, {what, ", STATUS"});
+      reg_expect(REG_IRQ_STATUS, 32'h10, 32'h1F, {what, ", IRQ_STATUS"});
+      reg_write(REG_IRQ_STATUS, 32'h10);
+      reg_write(REG_BIND + 12'h18, 32'h4);
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1F, {what, ", BIND write after it"});
+
+      // a move or BIST would hold its busy bit far longer than one poll
+      busy = 0;
+      t0 = cycle;
+      while (cycle - t0 < 800) begin
+        reg_read(REG_STATUS, rd);
+        if (rd[1:0] != 0) busy++;
+      end
+      if (busy != 0) fail($sformatf("%s: STATUS showed move_busy or bist_busy on %0d polls", what, busy));
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1F, {what, ", IRQ_STATUS later"});
+      reg_expect(REG_BIND + 12'h18, 32'h64, '1, {what, ", BIND[6] later"});
+      for (int n = 0; n < 8; n++)
+        if (wb_count[n] != 0 || wb_drains[n] != 0)
+          fail($sformatf("%s: slice %0d got %0d walker commands and %0d drains", what, n, wb_count[n], wb_drains[n]));
+      reg_write(REG_IRQ_STATUS, 32'h1F);
+      reg_write(REG_BIND + 12'h18, 32'h6);
+    end
 
     reg_write(REG_IRQ_ENABLE, 32'hFFFFFFFF);
     reg_expect(REG_IRQ_ENABLE, 32'h1F, '1, "IRQ_ENABLE all");

@@ -156,6 +156,7 @@ package l2pc_tb_pkg;
   int  slc_drain_delay   [8] = '{default: 0};
   int  slc_force_victim  [8] = '{default: -1};
   bit  slc_fill_hold     [8] = '{default: 0};
+  int  slc_fill_release  [8] = '{default: -1};   // held fills go from this cycle on
   bit  slc_upd_hold      [8] = '{default: 0};
   int  slc_read_shared_pct    = 25;
 
