@@ -184,6 +184,10 @@ slice up and drop ``pwr_gate_ack``. The partitions clear their tags after the
 reset, and requests and snoops wait for credits until the clear ends, about
 260 cycles.
 
+Requests and snoops that the block accepted before a core reset are dropped.
+They are not delivered to a slice, and no CR response is sent for them. The
+request and snoop masters must therefore be reset with the core.
+
 A fabric reset alone resets only the AHB-Lite slave and its crossing, and the
 core keeps routing. While the core is in reset the slave answers every
 transfer with an ERROR response, so software on the fabric side must wait for
@@ -199,9 +203,10 @@ Otherwise a MakeInvalid that misses while a walker write-back is in flight
 lets the old data overwrite the master's.
 
 The second is an assumption. The interconnect starts a snoop to a line only
-after every older snoop to that line has its response and its data. Two snoops
-to one line can still meet inside the block, where the forward list orders
-them.
+after every older snoop to that line has its response and its data. Snoops
+that break it, such as two snoops of one line in one cycle or one sent while
+the other's forward is pending, are answered as interface Table 15 gives. One
+dirty owner of a line is kept only for snoops that meet the assumption.
 
 7 Power controller
 ==================
@@ -315,7 +320,7 @@ specification, section 8).
    =======  ============  =========  ===============  ==========================================
    0x008    COMMAND       [1]        start_bist       write 1 to start
    0x008    COMMAND       [6:4]      bist_partition   partition to test, written with start_bist
-   0x004    STATUS        [1]        bist_busy        high while the BIST or its clear runs
+   0x004    STATUS        [1]        bist_busy        high while the BIST runs
    0x00C    IRQ_STATUS    [1]        bist_done        set when the BIST ends, write 1 to clear
    0x00C    IRQ_STATUS    [4]        refused          set when the command was refused
    0x010    IRQ_ENABLE    [1]        enable           raises ``ahb_irq`` on bist_done
@@ -327,7 +332,8 @@ A BIST of partition p is started by writing COMMAND with ``start_bist`` = 1
 and ``bist_partition`` = p. The command is refused, with ``refused`` set and no
 other effect, while a move or a BIST runs or while slice p owns a bucket, so
 software first moves the slice's buckets away. The partition runs March C- on
-its eight macros at once, about 1,536 cycles, and then clears its tags. When
+its eight macros at once, about 1,536 cycles. March C- leaves every word at
+zero, the invalid entry, and no clear follows. When
 ``bist_done`` is set, BIST_RESULT holds the result. A result of 0 in ``fail``
 with ``partition`` = p is a pass.
 

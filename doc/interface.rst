@@ -254,7 +254,7 @@ packing order.
    ``up_ready``                1      [15]       level, clear done and gate request and
                                                  acknowledge low
    ``up_walk_busy``            1      [16]       level, walk running or commands unanswered
-   ``up_bist_busy``            1      [17]       level, BIST or its clear running
+   ``up_bist_busy``            1      [17]       level, BIST running
    ``up_bist_fail``            8      [25:18]    level, fail per way of the last BIST
    ``up_ecc_corrected``        1      [26]       pulse, a single-bit error was corrected
    ``up_ecc_uncorrectable``    1      [27]       pulse, a double-bit error was found
@@ -301,7 +301,7 @@ lists the commands. Other codes are ignored.
    5      WALK          queue a drain command and wait for its answer, walk the 256
                         sets with the loaded mask, then queue a second drain command
    6      CLEAR         write the invalid entry to the 256 sets, not ready until done
-   7      BIST          March C- on the eight macros at once, then clear
+   7      BIST          March C- on the eight macros at once, ending at zero
    8      INJECT        flip bit ``data[5:0]``, and bit ``data[11:6]`` too when
                         ``data[12]`` is set, of the 34-bit word of the next tag write
                         from the update path
@@ -369,7 +369,8 @@ implements exactly these.
    invalidates it. It acts only if the way holds the command's tag, or if
    ``force`` = 1, in which case it acts on the set and way with its own tag.
    It answers with one CMD update, ``write`` = 1 with state I, or
-   ``write`` = 0 if it did nothing.
+   ``write`` = 0 if it did nothing. A command with ``force`` = 1 is always
+   answered with ``write`` = 1 and state I.
 6. Drain command (``drain`` = 1). The slice answers with a CMD update with
    ``write`` = 0 only when every fill and memory write that it accepted before
    the drain has completed.
@@ -398,8 +399,8 @@ falls once a second request of its stream waits behind it:
 * its partition has no request credit, or the eight tracker entries of its
   stream are in use.
 
-With no contention, a request reaches the slice's ports four cycles after its
-handshake, and its tracker entry is free again about 11 cycles after it.
+With no contention, a request reaches the slice's ports five cycles after its
+handshake, and its tracker entry is free again 11 cycles after it.
 Stream s uses only tracker entries 8s to 8s+7, so one stream is held to about
 8 / 11 = 0.73 requests a cycle even when the other streams are idle.
 
@@ -506,25 +507,30 @@ resource, or states that the order is free.
    | pending forward                | forward, a first snoop still in P4 counting as listed, so after  |
    |                                | an invalidating snoop it misses. This holds until the forward    |
    |                                | leaves the list, three cycles after the write of its SNP update  |
-   |                                | is issued. A REQ or FILL update to that way accepted after the   |
-   |                                | forward's snoop is newer and takes over from the forward.        |
+   |                                | is issued. A REQ or FILL update to that way accepted at or after |
+   |                                | the forward's snoop's P3 edge is newer and takes over from the   |
+   |                                | forward.                                                         |
    +--------------------------------+------------------------------------------------------------------+
    | Snoop and REQ, FILL or SNP     | The snoop has the access first, and it is answered with every    |
-   | update to one set              | such update that the partition accepted before the snoop passed  |
-   |                                | P3. Writes issued before its read are in the array, and P3       |
-   |                                | applies the write issued while the snoop was in P2 and the       |
-   |                                | updates still queued, the youngest winning. A snoop cannot meet  |
-   |                                | the REQ update of its own line (first row). A snoop to a victim  |
-   |                                | whose FILL update has not yet been accepted hits and is served   |
-   |                                | from the eviction buffer.                                        |
+   | update to one set              | such update that the partition accepted before the snoop's P3    |
+   |                                | edge. One accepted at that edge or later is not seen. Writes     |
+   |                                | issued before its read are in the array, and P3 applies the      |
+   |                                | write issued while the snoop was in P2, the updates still queued |
+   |                                | and the update accepted at its P2 edge, the youngest winning. A  |
+   |                                | snoop cannot meet the REQ update of its own line (first row). A  |
+   |                                | snoop to a victim whose FILL update has not yet been accepted    |
+   |                                | hits and is served from the eviction buffer.                     |
    +--------------------------------+------------------------------------------------------------------+
    | Snoop forward and walker       | The order at the slice is free, and both carry the tag. If the   |
    | command to one way             | command goes first, the slice still serves the forward, reading  |
    |                                | the line back from memory behind its own write-back, and the SNP |
    |                                | update writes nothing. A snoop that reads the way while the      |
    |                                | command's CMD answer is still queued hits and is forwarded in    |
-   |                                | the same way. The line is written back once, and the duplicate   |
-   |                                | ends in I because the walker's commands invalidate.              |
+   |                                | the same way. That SNP update waits until the CMD answer has     |
+   |                                | been written, so the forward answers later snoops of the line    |
+   |                                | until the invalid entry is in the array. The line is written     |
+   |                                | back once, and the duplicate ends in I because the walker's      |
+   |                                | commands invalidate.                                             |
    +--------------------------------+------------------------------------------------------------------+
    | Walker read and tag update to  | A REQ, FILL or SNP update has the access before the walker, and  |
    | one set                        | CMD answers have it once two are queued. A read after the write  |
@@ -537,7 +543,8 @@ resource, or states that the order is free.
    +--------------------------------+------------------------------------------------------------------+
    | Two updates to one way         | They are written in arrival order. A REQ, FILL or SNP update     |
    |                                | that arrives while an older CMD answer to its way is queued      |
-   |                                | waits until the older CMD answers have been written.             |
+   |                                | waits until the older CMD answers have been written, and so does |
+   |                                | a SNP update that writes nothing.                                |
    +--------------------------------+------------------------------------------------------------------+
    | Move and requests              | Requests whose bucket is in M are held at their ports from step  |
    |                                | 2 until the rebind (step 6) and are then routed by the new       |
@@ -588,7 +595,7 @@ registers reset with the core domain.
    +------------+-------------+---------+-------------------+--------+------------+--------------------------------+
    | 0x004      | STATUS      | [0]     | move_busy         | RO     | 0          | a move runs                    |
    +------------+-------------+---------+-------------------+--------+------------+--------------------------------+
-   |            |             | [1]     | bist_busy         | RO     | 0          | a BIST or its clear runs       |
+   |            |             | [1]     | bist_busy         | RO     | 0          | a BIST runs                    |
    +------------+-------------+---------+-------------------+--------+------------+--------------------------------+
    |            |             | [15:8]  | gate_req          | RO     | 0x00       | ``pwr_gate_req``               |
    +------------+-------------+---------+-------------------+--------+------------+--------------------------------+
@@ -655,8 +662,9 @@ with no effect and with IRQ_STATUS.refused set, in these cases:
 
 A write to BIND[b] during a move is refused in the same way. A move in which
 no ``next`` differs from ``cur`` still runs its steps and ends with
-``move_done``. A BIST ends with ``bist_done`` after the partition's clear,
-when BIST_RESULT holds its result.
+``move_done``. A BIST ends with ``bist_done`` when BIST_RESULT holds its
+result. March C- leaves every word at zero, the invalid entry, so no clear
+follows it.
 
 Writing ECC_INJECT with ``arm`` set sends an INJECT command to the partition,
 and ``arm`` clears when the command is sent. The partition flips the selected
@@ -687,13 +695,16 @@ Every response is OKAY, including a refused command or binding write, except
 in one case. While the core domain is in reset, as seen in the fabric domain,
 the slave answers every transfer, one in progress included, with a two-cycle
 ERROR response, raises no request and changes no register. The core reset is
-seen in the fabric domain two ``fab_clk`` edges after it asserts in the core
-domain. After ``core_rst_n`` rises, transfers get ERROR for at most four more
-``fab_clk`` cycles and OKAY after that.
+seen in the fabric domain two or three ``fab_clk`` edges after it asserts in
+the core domain, and is held there until the core domain has seen it come
+back (specification, section 2). After ``core_rst_n`` rises, transfers get
+ERROR for at most eight more ``fab_clk`` cycles and OKAY after that. The
+window is longest after a reset of the minimum length.
 
 During a fabric reset the slave drives ``ahb_hreadyout`` high and
-``ahb_hresp`` low and ignores transfers. The first transfer after the fabric
-reset ends is served normally.
+``ahb_hresp`` low and ignores transfers. A transfer whose address phase is
+sampled at the fourth ``fab_clk`` edge after ``fab_rst_n`` rises, or later, is
+served normally. An earlier one may be ignored.
 
 10 Interrupt
 ============
@@ -704,7 +715,7 @@ fabric domain and registered there, so it follows a change within four
 ``fab_clk`` cycles. The IRQ_STATUS bits are set by these events:
 
 * ``move_done``, at step 8 of a move,
-* ``bist_done``, when a BIST and its clear end,
+* ``bist_done``, when a BIST ends,
 * ``ecc_corrected`` and ``ecc_uncorrectable``, when any partition reports one,
 * ``refused``, when a command or a binding write is refused.
 
@@ -717,7 +728,8 @@ IRQ_STATUS and IRQ_ENABLE.
 
 Table 17 gives the outputs during reset. The top's outputs reach these values
 at the third ``core_clk`` edge after ``core_rst_n`` falls, and the slice
-outputs, which come from the partitions, at the sixth.
+outputs, which come from the partitions, at the sixth. The AHB-Lite outputs
+reach theirs at the third ``fab_clk`` edge after ``fab_rst_n`` falls.
 
 .. table:: Table 17. Outputs during reset
 
@@ -734,6 +746,7 @@ outputs, which come from the partitions, at the sixth.
    ================================================  ======  ========================
 
 No port accepts a transfer while the logic behind it is in reset. After a core
-reset the request and snoop ports accept transfers from the first cycle, and
-the transfers wait for credits until the partitions have cleared their tags,
-about 260 cycles. The snoop latency of section 6.3 holds from then on.
+reset ``reqN_ready`` and ``snpN_acready`` rise at the third ``core_clk`` edge
+after ``core_rst_n`` rises, and the transfers then taken wait for credits until
+the partitions have cleared their tags, about 260 cycles. The snoop latency of
+section 6.3 holds from then on.

@@ -267,9 +267,9 @@ Rule  Statement                                                                 
 ====  ==========================================================================  ========
 R1    The slice installs a filled line, applies the request's write to it and     5.1
       releases the victim at the FILL handshake, not before. A REQ, FILL or
-      SNP update is visible to every snoop that has not passed P3 once it has
-      been accepted. P3 compares the snoop with the updates in the main FIFO
-      (youngest wins) and with the write of R6.
+      SNP update accepted before a snoop's P3 edge is visible to that snoop.
+      P3 compares the snoop with the updates in the main FIFO and the update
+      accepted at its P2 edge (youngest wins) and with the write of R6.
 R2    DataTransfer is 1 whenever PassDirty is 1, so CleanShared and CleanInvalid  5.2
       that hit a line in M return crresp with DataTransfer=1, and the slice
       sends the data.
@@ -280,7 +280,9 @@ R3    After step 5, the router sends no snoop to a partition that loses a       
 R4    A forward that names a line which the slice has let go (invalidated by a    5.4
       command or replaced by a fill) is still served. The slice reads the line
       back from memory behind its own write-back and answers with a SNP update
-      that writes nothing.
+      that writes nothing. That update waits until every older CMD answer to
+      its set and way is written, so the forward overrides the old entry until
+      the invalidate is in the array.
 R5    WALK first queues one drain command, and the walker reads set 0 only once   5.5
       that drain's CMD update has been written. The closing drain stays.
 R6    P3 applies to its read data the tag write issued in P1 while the snoop was  5.6

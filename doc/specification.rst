@@ -84,7 +84,12 @@ none. Each reset pin is sampled by a two-flop synchronizer
 reset. Each domain's synchronized reset is also synchronized into the other
 domain. The partitions have no reset synchronizer. They receive ``core_rst``
 over their link, registered at each link stage like the other fields, so a
-partition enters and leaves reset three core cycles after the top.
+partition enters and leaves reset three core cycles after the top. Words that
+a partition sent up before it entered reset can reach the top after a short
+core reset has ended there. The top therefore drops the valid fields and
+levels of every up link during a core reset and for four cycles after it. A
+partition's first word from after its reset arrives five cycles after the
+top's reset ends, so no live word is dropped.
 
 A core reset is the reset of the whole L2, so the slices also come out of it
 empty. A reset of one domain alone has the effects listed in Table 3.
@@ -112,7 +117,11 @@ empty. A reset of one domain alone has the effects listed in Table 3.
    ===============  ==============================================================
 
 The crossing resets while either domain is in reset, so no half-finished
-access survives a reset of one side.
+access survives a reset of one side. The core reset is held toward the fabric
+domain until the fabric domain's synchronized copy has come back to the core,
+and the core side of the crossing stays in reset until that copy has fallen
+again. A core reset of the minimum length therefore reaches both sides of the
+crossing before either acts again.
 
 3 Addresses, bindings and tag entries
 =====================================
@@ -247,7 +256,7 @@ One source has the macros in each cycle. Table 8 gives the priority.
    3         ECC write-back      one-entry register
    4         main update         REQ, FILL and SNP updates, in arrival order
    5         CMD update          while the CMD FIFO holds two or more, or a
-                                 held main update waits for it (section 4.5)
+                                 main update waits for it (section 4.5)
    6         walker              one set a cycle during a walk
    7         CMD update          otherwise
    ========  ==================  ================================================
@@ -271,26 +280,31 @@ update is issued, or three cycles after the update leaves its FIFO when it
 writes nothing, and its snoop credit is returned then. The delay lets a snoop
 that read the set before that write still find the entry.
 
-A tag update is visible to a snoop from the cycle in which the partition
-accepts it, unless the snoop has already passed P3. P3 therefore replaces the
-entry read from the macros, way by way, with the newest write that the read did
-not see. That is the youngest accepted update still queued in the main FIFO,
-or else the write issued in P1 while the snoop was in P2. The queued updates
-are matched against the set in P2, which keeps P3 short.
+A tag update accepted before a snoop's P3 edge is seen by the snoop, and one
+accepted at that edge or later is not. P3 therefore replaces the entry read
+from the macros, way by way, with the newest write that the read did not see.
+That is the update accepted at the snoop's P2 edge, else the youngest update
+still queued in the main FIFO, or else the write issued in P1 while the snoop
+was in P2. The arriving and queued updates are matched against the snoop's set
+in P1 and the result is registered at the P2 edge, which keeps P3 short.
 
 The answer to a walker command (CMD) is the one exception. It may wait for the
 walker's reads while fewer than two are queued (Table 8), and until it is
 written a snoop can still hit the old entry and be forwarded. This is correct,
 because the slice serves a forward for a line that it has already let go and
 answers it with an update that writes nothing (rule R4 of the protocol
-model-checking results).
+model-checking results). That SNP update waits in the main FIFO until every
+older CMD answer to its set and way has been written (section 4.5), so the
+forward overrides the old entry until the invalid entry is in the array. A
+later snoop of the line is answered from the forward's next state and then
+from the array, never from the old entry.
 
 A second snoop to a line can arrive while the first snoop's forward is still in
 the list. In P3, a snoop whose set and tag equal those of a listed forward, or
 of the snoop in P4 that is about to be listed, uses that forward's next state
 and way, the youngest match winning. A forward stops overriding once a REQ or
-FILL write to its set and way has been accepted after its own snoop, because
-that write is newer. A snoop that follows an invalidating snoop is therefore
+FILL write to its set and way has been accepted at or after its own snoop's P3
+edge, because that write is newer. A snoop that follows an invalidating snoop is therefore
 answered as a miss, and one that follows a ReadShared sees the line in S.
 
 4.4 Requests to the slice
@@ -300,7 +314,8 @@ Routed requests wait in a request buffer of eight entries, one per request
 credit, and leave in order to the slice. A request waits while an older snoop
 to the same set is in P1 to P4 or in the forward list, sent or not. The slice
 applies a forward that it accepted before a request first. The request credit
-is returned when the request leaves the buffer.
+is returned when the request moves from the buffer into the register that
+drives the slice, so a stalled slice holds nine requests.
 
 4.5 Tag updates and ECC write-back
 ----------------------------------
@@ -317,7 +332,8 @@ it leaves the FIFO.
 
 A main update that writes a set and way for which an older CMD answer with
 ``write`` = 1 is still queued waits until every older CMD answer has been
-written. The main update has the higher priority, so without the wait it
+written. A SNP update to such a set and way waits in the same way when it
+writes nothing. The main update has the higher priority, so without the wait it
 would be written first and then overwritten by the older answer. While it
 waits, the CMD answers pass the walker.
 
@@ -346,8 +362,8 @@ commands do not fit in the free space of the queue is read again, which is how
 the walker stalls when the queue is full. After set 255 the walker pushes a
 second drain command. The slice answers each drain only when every fill and
 memory write that it accepted earlier has completed. ``up_walk_busy`` is high
-from WALK until the pass is done and every command, both drains included, has
-its CMD answer.
+from WALK until the pass is done and the CMD answer of every command, both
+drains included, has been written, or has left its FIFO with ``write`` = 0.
 
 The queue has ``WB_QUEUE_DEPTH`` entries (default 24), takes up to eight
 pushes a cycle and sends one command a cycle to the slice. Section 10.2 sizes
@@ -576,7 +592,8 @@ slice p owns no bucket and no move or BIST runs. The partition runs March C-
 on its eight macros at once. Each read-write element takes one cycle per
 address, because the macro returns the old word on a write, so the six
 elements take 6 x 256 = 1,536 cycles. The last element, r0, leaves every word
-at zero, which is the encoded invalid entry, so the test also clears the tags.
+at zero, which is the encoded invalid entry, so the test also clears the tags
+and no separate clear follows. The partition is busy for 1,538 cycles.
 The bench's BIST run sees about 1,500 cycles from the command to the result.
 The partition reports pass or fail per way, which the top keeps in
 ``BIST_RESULT``.
@@ -1116,20 +1133,21 @@ handshake at the request port.
    1      crossbar grant, tracker entry allocated, top link register
    2      repeater register
    3      partition link input register
-   4      request buffer output to the slice
-   5      slice accepts the request
-   7      slice's REQ update accepted (at most two cycles later)
-   8      tag written, retire registered on the up link
-   9      up repeater register
-   10     top frees the tracker entry
-   11     the entry can be allocated again
+   4      request buffer
+   5      request register to the slice
+   6      slice accepts the request
+   8      slice's REQ update accepted (two cycles later)
+   9      tag written, retire registered on the up link
+   10     up repeater register
+   11     top frees the tracker entry
+   12     the entry can be allocated again
    =====  ================================================================
 
-An entry is held from edge 1 to edge 10 and serves the next request from edge
-11, about 11 cycles with one cycle for a write that waits behind a snoop. Each
-stream has its own eight entries, so by Little's law one stream sustains at
-most 8 / 11 = 0.73 requests a cycle, and the four streams together
-32 / 11 = 2.9, about 3 requests a cycle, against the 4 offered. A stream that
+An entry is held from edge 1 to edge 11 and serves the next request from edge
+12, so its life is 11 cycles. Each stream has its own eight entries, so by
+Little's law one stream sustains at most 8 / 11 = 0.73 requests a cycle, and
+the four streams together 32 / 11 = 2.9, about 3 requests a cycle, against the
+4 offered. A stream that
 runs alone is held to the same 0.73 a cycle, because it cannot use the entries
 of the idle streams. Conflicts in the crossbar allow about the same total. With
 four streams spread evenly over eight partitions, the expected number of
