@@ -35,6 +35,23 @@ signoff_check() {
     tail -n 1 "$out.txt" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
+# A check started in the background, and its verdict collected later
+start_check() {
+    local name=$1
+    shift
+    mkdir -p build/ci
+    rm -f "build/ci/$name.status"
+    ( "$@" >"build/ci/$name.background.log" 2>&1; echo $? >"build/ci/$name.status" ) &
+}
+
+finish_check() {
+    local name=$1
+    wait
+    cat "build/ci/$name.background.log"
+    [ -f "build/ci/$name.status" ] || { echo "no status: $name"; return 1; }
+    [ "$(cat "build/ci/$name.status")" -eq 0 ]
+}
+
 # ---------------------------------------------------------------------------
 # Function
 # ---------------------------------------------------------------------------
@@ -46,12 +63,17 @@ run_check port_buffer   make port-buffer-cases
 run_check scan_in_cone  make scan-in-cone-cases
 run_check top_function  signoff_check signoff/l2pc_top.toml  build/ci/signoff_top_function  --only lock,design,bench,mutants,coverage -j 12
 run_check reset_check    make reset-check
-run_check part_function signoff_check signoff/l2pc_part.toml build/ci/signoff_part_function --only lock,design,bench -j 12
+
+# The partition's function sign-off runs beside its placement, which takes
+# seven threads, to keep CI near its aim of 20 minutes.
+start_check part_function signoff_check signoff/l2pc_part.toml build/ci/signoff_part_function \
+    --only lock,design,bench,mutants,coverage -j 8
 
 # ---------------------------------------------------------------------------
 # Partition through placement, early sign-off of both levels
 # ---------------------------------------------------------------------------
 run_check part_place      make part-place
+run_check part_function   finish_check part_function
 run_check part_floorplan  make part-check
 run_check part_early      signoff_check signoff/l2pc_part.toml build/ci/signoff_part_early -j 8 --early build/l2pc_part/results/asap7/l2pc_part/base/3_place.odb
 run_check part_views      make part-placed-views
