@@ -2094,22 +2094,31 @@ module l2pc_tb;
       wait_quiet();
     end
 
-    // the slices take every forward but hold their answers, so each list fills with sent forwards
+    // The slices take every forward but hold their answers, so each list fills with sent forwards
+    // and the ninth snoop waits for a credit. Nine forwards a round move the oldest entry on by one,
+    // so over eight rounds a full list is seen from every one of its entries.
     for (int n = 0; n < 8; n++)
-      for (int i = 0; i < 10; i++) push_req((n + i) % 4, slice_line(n, i, 240 + i, 20 + n), OP_READ_UNIQUE);
+      for (int i = 0; i < 9; i++) push_req((n + i) % 4, slice_line(n, i, 240 + i, 20 + n), OP_READ_UNIQUE);
     wait_quiet();
-    for (int n = 0; n < 8; n++) begin
-      slc_upd_hold[n] = 1;
-      forwards[n] = slc_forwards[n];
+    for (int round = 0; round < 8; round++) begin
+      for (int n = 0; n < 8; n++) begin
+        slc_upd_hold[n] = 1;
+        forwards[n] = slc_forwards[n];
+      end
+      for (int i = 0; i < 9; i++)
+        for (int n = 0; n < 8; n++) void'(push_snoop(n % 2, slice_line(n, i, 240 + i, 20 + n), SNP_READ_ONCE));
+      cycles(150);
+      for (int n = 0; n < 8; n++)
+        if (slc_forwards[n] - forwards[n] != 8)
+          fail($sformatf("full list, round %0d: partition %0d sent %0d forwards on eight snoop credits", round, n,
+                         slc_forwards[n] - forwards[n]));
+      for (int n = 0; n < 8; n++) slc_upd_hold[n] = 0;
+      wait_quiet();
+      for (int n = 0; n < 8; n++)
+        if (slc_forwards[n] - forwards[n] != 9)
+          fail($sformatf("full list, round %0d: partition %0d sent %0d forwards for nine hits", round, n,
+                         slc_forwards[n] - forwards[n]));
     end
-    for (int i = 0; i < 10; i++)
-      for (int n = 0; n < 8; n++) void'(push_snoop(n % 2, slice_line(n, i, 240 + i, 20 + n), SNP_READ_ONCE));
-    cycles(150);
-    for (int n = 0; n < 8; n++)
-      if (slc_forwards[n] - forwards[n] != 8)
-        fail($sformatf("partition %0d: %0d forwards sent on eight snoop credits", n, slc_forwards[n] - forwards[n]));
-    for (int n = 0; n < 8; n++) slc_upd_hold[n] = 0;
-    wait_quiet();
 
     // every forward list nearly full while the slices hold their forwards
     for (int n = 0; n < 8; n++)
