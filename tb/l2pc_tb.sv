@@ -971,6 +971,37 @@ module l2pc_tb;
     return make_line(n + 8 * (k % 8), set, seed);
   endfunction
 
+  // Check bits of a tag entry: data bit j sits at the j-th Hamming position
+  // that is not a power of two, and the overall parity makes the word even.
+  function automatic logic [6:0] entry_check(logic [26:0] data);
+    logic [6:0] check;
+    int         position;
+    check    = '0;
+    position = 2;
+    for (int j = 0; j < 27; j++) begin
+      while ((position & (position - 1)) == 0) position++;
+      if (data[j]) check[5:0] ^= 6'(position);
+      position++;
+    end
+    check[6] = ^data ^ ^check[5:0];
+    return check;
+  endfunction
+
+  // Line of slice n in a set, written in M, or the line whose S entry has every
+  // check bit inverted from that M entry. The M entries of one bucket and set
+  // do not reach the inverted code, the S entries do.
+  function automatic logic [32:0] check_bit_line(int n, int set, bit inverted);
+    logic [32:0] first, line;
+    first = slice_line(n, 2, set, 20 + 8 * set + n);
+    if (!inverted) return first;
+    for (int seed = 1000; seed < 100000; seed++) begin
+      line = slice_line(n, 2, set, seed);
+      if (entry_check({ST_S, line[32:8]}) == ~entry_check({ST_M, first[32:8]})) return line;
+    end
+    fail($sformatf("no line of slice %0d in set %0d with inverted check bits", n, set));
+    return first;
+  endfunction
+
   // ===========================================================================
   // Monitors used by the tests
   // ===========================================================================
@@ -2150,8 +2181,8 @@ module l2pc_tb;
     int          p, way, key;
     logic [4:0]  resp;
     int          lat;
-    $display("ecc: single and double errors by ECC_INJECT, write-back dropped by a later update, double error on a dirty line during a walk");
-    watchdog_cycles = 25000;
+    $display("ecc: single and double errors by ECC_INJECT, write-back dropped by a later update to the way and kept with another way, double error on a dirty line during a walk");
+    watchdog_cycles = 40000;
     init_bench();
     wait_ready(8'hFF);
     p = 4;
@@ -2252,25 +2283,68 @@ module l2pc_tb;
         expect_snoop(1, a, SNP_READ_ONCE, 5'b00000, $sformatf("partition %0d old line after update, offset %0d", q, k));
       end
 
-    // an error in each check bit of each way, corrected once and written back
-    for (int r = 0; r < 7; r++)
-      for (int q = 0; q < 8; q++) begin
-        reg_write(REG_ECC_INJECT, 32'h1 | (q << 1) | ((27 + r) << 4));
-        slc_force_victim[q] = (q + r) % 8;
-        push_req(q % 4, slice_line(q, 2, 230 + r, 20 + 8 * r + q), OP_WRITE);
+    // write-back kept when another way of the set is written around the read
+    // The other way differs from the corrected one in a single index bit. Each
+    // offset finds the error once, and the read of the line after it none.
+    for (int q = 0; q < 8; q++)
+      for (int b = 0; b < 3; b++) begin
+        reg_read(REG_ECC_COUNT, c0);
+        for (int k = 3; k < 7; k++) begin
+          int s;
+          s = 110 + 4 * b + k - 3;
+          reg_write(REG_ECC_INJECT, 32'h1 | (q << 1) | (7 << 4));
+          a = slice_line(q, 1, s, 150 + k);
+          push_req(0, a, OP_READ_UNIQUE);
+          wait_quiet();
+          way = -1;
+          for (int w = 0; w < 8; w++) if (slice_st[q][s][w] != ST_I && slice_tag[q][s][w] == a[32:8]) way = w;
+          slc_force_victim[q] = way ^ (1 << b);
+          slc_fill_hold[q] = 1;
+          slc_fill_min[q] = 1; slc_fill_max[q] = 1;
+          c = slice_line(q, 2, s, 160 + k);
+          push_req(1, c, OP_WRITE);
+          cycles(10);
+          key = push_snoop(k % 2, slice_line(q, 3, s, 170 + k), SNP_READ_ONCE);
+          cycles(1 + k);
+          slc_fill_hold[q] = 0;
+          wait_snoop(key, resp, lat);
+          wait_quiet();
+          slc_force_victim[q] = -1;
+          slc_fill_min[q] = 6; slc_fill_max[q] = 30;
+          expect_snoop(1 - k % 2, a, SNP_READ_ONCE, snoop_resp(SNP_READ_ONCE, slice_state_of(q, a), 0),
+                       $sformatf("partition %0d corrected line, way %0d written at offset %0d", q, way ^ (1 << b), k));
+        end
+        cycles(20);
+        reg_read(REG_ECC_COUNT, c1);
+        if (c1[15:0] != c0[15:0] + 4)
+          fail($sformatf("partition %0d, other way differing in index bit %0d: ECC_COUNT corrected went from %0d to %0d, expected %0d",
+                         q, b, c0[15:0], c1[15:0], c0[15:0] + 4));
       end
-    wait_quiet();
-    for (int q = 0; q < 8; q++) slc_force_victim[q] = -1;
-    for (int pass = 0; pass < 2; pass++) begin
-      reg_read(REG_ECC_COUNT, c0);
-      for (int r = 0; r < 7; r++) begin
-        for (int q = 0; q < 8; q++) void'(push_snoop(q % 2, slice_line(q, 3, 230 + r, 90 + r), SNP_READ_ONCE));
-        wait_quiet();
+
+    // an error in a check bit of each way, corrected once and written back
+    // The second round's entries have every check bit inverted from the
+    // first's, so each check bit of each way is written back as 0 and as 1.
+    for (int round = 0; round < 2; round++) begin
+      for (int r = 0; r < 8; r++)
+        for (int q = 0; q < 8; q++) begin
+          reg_write(REG_ECC_INJECT, 32'h1 | (q << 1) | ((27 + r % 7) << 4));
+          slc_force_victim[q] = (q + r) % 8;
+          push_req(q % 4, check_bit_line(q, 230 + r, round), round ? OP_PREFETCH : OP_WRITE);
+        end
+      wait_quiet();
+      for (int q = 0; q < 8; q++) slc_force_victim[q] = -1;
+      for (int pass = 0; pass < 2; pass++) begin
+        reg_read(REG_ECC_COUNT, c0);
+        for (int r = 0; r < 8; r++) begin
+          for (int q = 0; q < 8; q++) void'(push_snoop(q % 2, slice_line(q, 3, 230 + r, 90 + r), SNP_READ_ONCE));
+          wait_quiet();
+        end
+        cycles(20);
+        reg_read(REG_ECC_COUNT, c1);
+        if (c1[15:0] != c0[15:0] + ((pass == 0) ? 64 : 0))
+          fail($sformatf("check-bit errors, round %0d, read pass %0d: ECC_COUNT corrected went from %0d to %0d",
+                         round, pass, c0[15:0], c1[15:0]));
       end
-      cycles(20);
-      reg_read(REG_ECC_COUNT, c1);
-      if (c1[15:0] != c0[15:0] + ((pass == 0) ? 56 : 0))
-        fail($sformatf("check-bit errors, read pass %0d: ECC_COUNT corrected went from %0d to %0d", pass, c0[15:0], c1[15:0]));
     end
     reg_write(REG_IRQ_STATUS, 32'h1F);
 
@@ -2302,7 +2376,7 @@ module l2pc_tb;
     int nexts [64];
     logic [31:0] st;
     int t0;
-    $display("bist: refused on a partition with buckets, run on a partition whose slice owns none, result per way, refused move during BIST");
+    $display("bist: refused on a partition with buckets, run on partitions whose slices own none, result per way, refused move during BIST");
     watchdog_cycles = 25000;
     init_bench();
     wait_ready(8'hFF);
@@ -2321,9 +2395,10 @@ module l2pc_tb;
     if (seen_ahb_irq) fail("ahb_irq still high after clearing refused");
 
     reset_binding_array(nexts);
-    for (int b = 0; b < 64; b++) if (b % 8 == 5) nexts[b] = (b / 8 + 6) % 8 == 5 ? 6 : (b / 8 + 6) % 8;
+    for (int b = 0; b < 64; b++) if (b % 8 == 0 || b % 8 == 5) nexts[b] = 1 + (b / 8) % 4;
     move_and_wait(nexts);
     if (!seen_pwr_gate_ack[5]) fail("bist: slice 5 not gated");
+    if (!seen_pwr_gate_ack[0]) fail("bist: slice 0 not gated");
 
     reg_write(REG_COMMAND, 32'h2 | (5 << 4));
     reg_expect(REG_STATUS, 32'h2, 32'h2, "BIST busy");
@@ -2352,6 +2427,17 @@ module l2pc_tb;
     cycles(200);
     reg_expect(REG_STATUS, 32'h0, 32'h3, "sequencer idle after the second BIST");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h2, "one bist_done for one BIST command");
+
+    // partition 0
+    reg_write(REG_COMMAND, 32'h2 | (0 << 4));
+    t0 = cycle;
+    do begin
+      reg_read(REG_STATUS, st);
+      if (cycle - t0 > 12000) begin fail("BIST of partition 0 never finished"); break; end
+    end while (st[1]);
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'h12, "BIST of partition 0 done and not refused");
+    reg_expect(REG_BIST_RESULT, 32'h000, 32'h7FF, "BIST of partition 0 passes on every way");
+    reg_write(REG_IRQ_STATUS, 32'h2);
 
     nexts[13] = 5;
     move_and_wait(nexts);
