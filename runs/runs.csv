@@ -78,3 +78,5 @@ top_eco_leaves1,2026-12-24,l2pc_top,"dbf63f9 (make top-final TOP_CORES=7 on the 
 top_route6,2026-12-24,l2pc_top,"bb0c232 (make top-route TOP_CORES=7 on the tree views of part_route_lanes5)",route,,,,0,0,,,"new SDC derate on the partition copies and no func setup from scan_in; tree -21.6 / +10.0 ps; global route -11.3 / +5.2 ps (from -17.8 / +0.9); detailed route to 0 violations; synthesis to routed top 1 h 58 min beside the partition's ECO; record l2pc_view_derate_eco"
 part_round2_trial,2026-12-24,l2pc_part,"dbf63f9 route_eco.tcl, scratch session on a copy of the final stage's swapped database of part_eco_leaves1",route (trial),,,,0,0,,,"second round of repairs on the routed wires (ECO_DRT_MODE=incremental): setup -90.2 to -13.6 ps and hold -8.1 to +6.6 ps in the estimate, 141 new cells, 4 long nets; 310 nets routed among the kept wires to 0 violations in 30 min (875 102 108 32 3 3 0); extracted -5.9 / +6.5 ps; record l2pc_view_derate_eco"
 part_final7,2026-12-24,l2pc_part,"f7b3164 (make part-abstract PART_CORES=7; the final stage with its second round of repairs)",final,-94.8,-520.1,-8.1,0,0,30188,4323.4,"swaps on the ECO result as in part_eco_leaves1; the second round's repairs and router as in part_round2_trial to the last digit (0 violations), then the session ended after the routing report with status 0 and wrote no database; the final report, GDS and views are those of part_eco_leaves1; sign-off OPEN with the rows of signoff/pending; record l2pc_view_derate_eco"
+part_defects1,2026-12-25,l2pc_part,"5457059 (make part-tree-views, then make part-abstract, PART_CORES=7)",final (stopped),-41.3,,,0,0,,,"mended port RTL; tree views in 11 min (cts -14.6 / +9.7 ps); grt -46.9 / +9.0 ps; route to 0 violations in about 1 h 10; ECO 88 swaps, estimate +5.5 / +2.8 ps, full route to 0; final stage 42 swaps then -41.3 ps on the routed ECO wires, second round estimate -7.4 / +10.0 ps at thru_dn_out[211]; stopped with the machine in the second round's route, nothing kept; record l2pc_port_defects"
+top_defects1,2026-12-25,l2pc_top,"5457059 (make top-route TOP_CORES=7 on the tree views of part_defects1)",route (stopped),-2.3,,-2.0,,92,,,"cts -3.7 / +9.9 ps; grt -2.3 / -2.0 ps; stopped with the machine at 92 violations in detailed route, nothing kept; record l2pc_port_defects"

@@ -1,0 +1,154 @@
+===========================================
+Five port defects after RTL freeze
+===========================================
+
+1 Defects and repairs
+=====================
+
+Five cases, each legal input by the documents, failed on the RTL of commit
+4088ccb. All five were mended in one RTL change (commit 5457059), and each
+has a test in the project's testbench that fails on the old RTL and passes
+on the new one. The bench ran on three trees for this: the old RTL, the old
+partition with the new top, and the new partition with the old top. Each
+test fails only on the tree that lacks its own repair.
+
+==  ========================================  =====================  ==========================================================================
+#   Defect                                    Repair                 Test, and its failure on 4088ccb
+==  ========================================  =====================  ==========================================================================
+1   Update accepted at a snoop's P2 edge      ``l2pc_update``,       ``conflicts``, FILL at edges 2 to 7: ``FILL at edge 5, snoop to the
+    not seen                                  ``l2pc_snoop_resp``    filled line: crresp 00000, expected 11001``
+2   Second snoop passed a line the walker     ``l2pc_update``        ``walk``, sparse walk: ``walk, ReadUnique then ReadShared: second snoop
+    had invalidated                                                  answered 11101, expected 00000``
+3   Four-cycle core reset                     ``l2pc_top``,          ``core_reset``: ``snp1 returned 1 responses with no snoop owed``,
+                                              ``l2pc_regs``          ``register 010 read 0000001f, expected 00000000``
+4   Undefined snoop codes forwarded           ``l2pc_snoop_resp``    ``latency``: ``forward carried slc0_snp_type 0100, expected 0000``
+5   COMMAND 0x03 started a move               ``l2pc_sequencer``     ``regs``: ``COMMAND 00000003 with both start bits, STATUS: register 004
+                                                                     read ff000001, expected 00000000``
+==  ========================================  =====================  ==========================================================================
+
+Defect 1. The update FIFOs are compared with the set in P1 and the match is
+registered at the P2 edge, so an update accepted at that edge was neither
+compared nor written before P3. The update being accepted now joins the
+compare as the youngest entry. The forward list had registered its
+newer-write match one edge early for the same reason; a slot now stops
+overriding only for writes accepted at or after its P3 edge.
+
+Defect 2. A lone CMD answer (``write`` = 1, state I) waits while the walker
+reads the other sets. An SNP update with ``write`` = 0 for the same way used
+to leave its FIFO at once, its forward left the list three cycles later,
+and a second snoop read the unwritten old entry. Such an SNP update now
+waits behind the older CMD answer, as a writing one did, so the forward
+overrides the entry until the invalidate is written.
+
+Defect 3. The partitions take a core reset three cycles after the top, so
+their credits, retires and responses from before it reached the top after a
+four-cycle reset had ended there. The top now drops the up links' valid
+fields and levels during the reset and for four cycles after it. The
+fabric side of the AHB-Lite crossing took the reset after the core side had
+left it, and the core side performed the last transfer again. The core
+reset is now held toward the fabric domain until its synchronized copy
+returns, and the core side of the crossing stays in reset until that copy
+falls. The ERROR window after ``core_rst_n`` rises is now at most eight
+``fab_clk`` cycles (interface 9).
+
+2 Function sign-off
+===================
+
+``signoff run --only lock,design,bench,mutants,coverage`` at each level on
+the RTL and bench of commit d800d21 (runs ``part_func2`` and ``top_func``
+of this pass):
+
+==========================  ======================  ======================
+Figure                      Partition               Top
+==========================  ======================  ======================
+Bench                       15 of 15                16 of 16
+Lines, branches             99.65%, 98.82%          99.62%, 98.51%
+Mutants, main draw          29 of 30                29 of 30
+Mutants, control draw       20 of 20                20 of 20
+Snoop latency, walk         10, 256                 10, 256
+Requests a cycle            2.73                    2.73
+==========================  ======================  ======================
+
+The mended RTL changed the draws, and five new survivors came up. Each was
+applied by hand to a copy of the RTL and given a test, except one:
+
+==============  ==========  ===================================================================
+Survivor        Run         New stimulus and check, and the failure under the mutant
+==============  ==========  ===================================================================
+Partition 16    conflicts   The forward list filled nine snoops at a time for eight rounds,
+                            so every slot is the oldest of a full list once: ``full list,
+                            round 2: partition 6 sent 9 forwards on eight snoop credits``
+Top 5           ecc         Each check bit of each way written back once as 0 and once as 1:
+                            ``ECC_COUNT corrected went from 258 to 259``
+Top 95          ecc         Another way of the set written around a corrected read, for
+                            each index bit: ``ECC_COUNT corrected went from 102 to 107,
+                            expected 106``
+Top 104         bist        A BIST of partition 0 as well as of partition 5: ``BIST of
+                            partition 0 never finished``
+==============  ==========  ===================================================================
+
+Top 28 (the first stage of the core side's request synchronizer samples
+during the crossing's reset) is argued equivalent. The fabric side holds
+its request toggle at 0 while it sees the reset, and needs two more
+``fab_clk`` edges (5 ns) after the reset falls to raise it. The core side
+leaves the crossing's reset at most about 2.8 ns after the same fall, so
+the first stage holds 0 at every release. The runs ``core_reset``,
+``fab_reset`` and ``regs`` gave logs identical to the unmutated design.
+Partition 14 (BIST address select) survives as in earlier passes.
+
+The request rate of 2.73 (2.72 before) comes from the slice models, which
+now leave a core reset through two flops as the block does.
+
+3 Layout
+========
+
+Both levels were laid out again from the RTL of commit 5457059 (the RTL
+has not changed since) with the flow of commit 4088ccb, on 7 threads each
+side by side.
+
+Run ``part_defects1`` (``make part-tree-views``, then ``make
+part-abstract``, PART_CORES 7):
+
+===========================  ===========================================
+Stage                        Result (setup / hold worst slack, estimate)
+===========================  ===========================================
+Synthesis to tree views      11 min; tree -47.9 / -45.1 ps before
+                             repair, -14.6 / +9.7 ps after
+Global route                 -46.9 / +9.0 ps, worst ``thru_dn_in[208]``
+                             to ``lane_dn[87]``
+Detailed route               0 violations, about 1 h 10 min
+ECO stage                    88 SLVT swaps; repairs to +5.5 / +2.8 ps;
+                             full route to 0 violations in about 50 min
+Final stage                  42 swaps, then setup -41.3 ps on the routed
+                             ECO wires; the second round of repairs
+                             estimated -7.4 ps (TNS -21.4 ps) at
+                             ``thru_dn_out[211]``, a feed-through, and
+                             hold +10.0 ps; slew estimate 304.7 ps at
+                             ``scan_out[1]`` and 301.0 ps at
+                             ``thru_dn_out[253]`` against the 288 ps of
+                             the limit less its margin
+===========================  ===========================================
+
+Run ``top_defects1`` (``make top-route``, TOP_CORES 7, on the tree views of
+``part_defects1``): tree -3.7 / +9.9 ps, global route -2.3 / -2.0 ps, and
+92 violations left in detailed route.
+
+Both runs were stopped with their machine, the partition in the second
+round's incremental route and the top in detailed route, and nothing of
+them was kept. They are run again from the same commit as runs
+``part_defects2`` and ``top_defects2``.
+
+4 Not done or not checked
+=========================
+
+* A second core reset that starts within the ten or so cycles of the
+  previous one's handshake can, with a slow synchronizer and a transfer
+  starting in a one-cycle window, let the core side act on a toggle of the
+  fabric side before the fabric side has taken the new reset. A stress run
+  of back-to-back resets with gaps of 0 to 40 cycles never hit it. A
+  stricter handshake needs the fabric reset to clear a synchronizer, which
+  lengthened the ERROR window after power-up, and was not taken.
+* The partition's mutant 14 (the BIST address select) still survives; it
+  is visible only at the partition's own ports.
+* Undefined snoop codes at the partition's own ``dn_snp_type`` are tested
+  only through the top, since the bench has no partition-level harness.

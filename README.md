@@ -35,21 +35,28 @@ are those of the layouts of runs `part_eco_full1` and `top_final_spine3`.
 The tag macro's view is typical-only with a 10% derate, so every path
 through it is an estimate.
 
+These layout figures are of the RTL of commit 4088ccb. Five port defects
+were mended after it (commit 5457059, below), and the layouts of the
+mended RTL had not finished when this README was written (section Status).
+The function figures (snoop latency, walk, requests, mutants, coverage) are
+of the mended RTL and its bench, commit d800d21, from the function
+sign-off runs of `runs/l2pc_port_defects.rst`.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 938 ps at SS, 0.63 V, 100 C | routed and extracted: setup -94.8 ps at SS on 13 of 8,792 endpoints from `slc_upd_set[6]`, hold -8.1 ps at FF on 12 (run `part_eco_full1` before it: -1.5 ps and +7.2 ps) | `signoff run signoff/l2pc_part.toml`, run `part_eco_leaves1` |
 | Core clock, top | 938 ps | routed and extracted: setup -13.2 ps at SS on 30 inputs from `req3_addr[32]` and -47.6 ps on two `scan_in` paths through feed-throughs; hold met at every corner, slice inputs included | `signoff run signoff/l2pc_top.toml`, run `top_final_spine3` |
 | Snoop latency | at most 10 cycles | 10 | bench under `signoff` |
 | Walk of 256 sets | at most 256 cycles | 256 | bench under `signoff` |
-| Accepted requests | about 3 of 4 a cycle, derived 2.9 | 2.72 a cycle | bench workload run |
+| Accepted requests | about 3 of 4 a cycle, derived 2.9 | 2.73 a cycle | bench workload run |
 | Partition utilization | 53% | 53.0% at freeze, 56.5% routed | outline log, `signoff` run of `part_eco_full1` |
 | Partition tree | 85 ps at SS (Table 14) | 256.8 ps at SS (mean of the register clock pins), spread 45.6 ps; port skew within 46.9 ps | flow's final report and `signoff` run of `part_eco_leaves1` |
 | Partition clock-pin slew | 60 ps at typical | met on all 4,200 pins | `signoff` run of `part_eco_leaves1` |
 | Partition clock pins at the top | one arrival (Table 3) | 353.2 to 366.9 ps at SS, 219.4 to 247.8 ps at FF (flow's final report) | `top_final_spine3` |
 | Layers | partition to M6, top to M7, M8 and M9 for supply | routing, DRC and LVS clean at both levels | `signoff` runs of `part_eco_full1` and `top_final_spine3` |
 | Static IR drop | 3% per rail at 1.25 times peak power | VDD 1.615%, VSS 1.779% (partition 0.440% and 0.363%, top 1.175% and 1.416%) | `make ir-drop` on these layouts |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 29 of 30 and 17 of 20 | `signoff` runs |
-| Line and branch coverage | 90% each | partition 99.7% and 98.4%; top 99.6% and 98.3% | `signoff` runs |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | function `signoff` runs of commit d800d21 |
+| Line and branch coverage | 90% each | partition 99.7% and 98.8%; top 99.6% and 98.5% | function `signoff` runs of commit d800d21 |
 | Scan chains | four per partition, four at the top | all 36 shift, 37,872 flops; BIST passes on the final netlists | `make scan-shift`, `make bist-gates` on these layouts |
 | Partition registers against the top's | within Table 3's allowance | -4.9 to +8.9 ps at SS, -5.3 to +24.9 ps at FF (routed, flat) | `make flat-timing` on these layouts |
 | SLVT share | at most 25% of cells at each level | 10.59% (partition 3,103 of 30,152, top 3,911 of 30,239) | `make level-report` |
@@ -57,52 +64,60 @@ through it is an estimate.
 
 ## Status
 
-The design is **not signed off**, and no release has been made. The
-partition's latest sign-off run (run `part_eco_leaves1`, recorded in
-`runs/signoff.csv`) holds slack and electrical open on the rows of
-`signoff/pending`; its clock items, port skew and clock-pin slew, now pass.
-The top's latest sign-off run, on the layouts of run `top_final_spine3`
-before this pass's SDC changes, ended in SIGNOFF OPEN (slack, electrical
-and levels open; 26 items passed, DRC and LVS among them). The top has
-since been routed again with the new SDCs (run `top_route6`), but its ECO
-stage stopped (run `top_eco_leaves1`), so no top sign-off ran on the
-current scripts. On the layouts of runs `part_eco_full1` and
-`top_final_spine3`, scan shift through all 36 chains, BIST on the final
-netlists, the level report, the port buffer check and the IR analysis pass;
-flat timing fails on the row of `flat_timing` in `signoff/pending`.
-`make scan-in-cone` passes on those netlists.
+The design is **not signed off**, and no release has been made.
 
-RTL freeze was declared at commit 1dbada7. One change followed it, for the
-reasons its commit gives: `slc_wb_inv`, a constant 1, left the slice
-interface at commit 2774505. The outline is fixed and given in the table
-below and in section 6.1 of the specification.
+Five port defects were found after RTL freeze and mended in one RTL change
+(commit 5457059), each with a test in the bench that fails on the RTL of
+commit 4088ccb (`runs/l2pc_port_defects.rst`). The function sign-off of
+both levels passes on the mended RTL and its bench (commit d800d21). The
+layouts of the mended RTL (runs `part_defects1` and `top_defects1`) were
+stopped with their machine before their ends, the partition in its final
+stage's second round of repairs and the top in detailed route, and their
+results were lost (`runs/l2pc_port_defects.rst`, section 3). Both levels
+are being laid out again from the same RTL (runs `part_defects2` and
+`top_defects2`). Until they end, the top's sign-off and the own checks on
+final netlists (scan shift, BIST on the netlists, flat timing, level
+report, IR drop) have not run on the mended RTL, and the figures of those
+rows come from the layouts of runs `part_eco_full1` and
+`top_final_spine3`, of earlier RTL. The layouts of the mended RTL are new
+runs of the whole flow, ECO stages included. The tree holds no ECO script
+or patch outside the flow, so none is left that the new layout does not
+need.
+
+RTL freeze was declared at commit 1dbada7. Two changes followed it, each
+for the reasons its commit and run record give:
+
+- `slc_wb_inv`, a constant 1, left the slice interface at commit 2774505.
+- The five port repairs of commit 5457059, each a case that failed a test
+  of the bench on the RTL of commit 4088ccb: an update accepted at a
+  snoop's P2 edge not seen; a second snoop passed a line the walker had
+  invalidated; a core reset of the minimum length not reaching the
+  partitions and the fabric side of the crossing; undefined snoop codes
+  forwarded unchanged; COMMAND with both start bits starting a move.
+
+The outline is fixed and given in the table below and in section 6.1 of
+the specification.
 
 | Level | Die | Core | Utilization at freeze |
 |---|---|---|---|
 | `l2pc_part` | 131.922 um by 99.360 um | 131.706 um by 98.820 um | 53.0% (synthesized cells with scan flops, and macros) |
 | `l2pc_top` | 1,165 um by 100 um | 0.216 to 1,164.784 um by 0.27 to 99.9 um | top region 59.3% |
 
-Closed or changed in this pass (`runs/l2pc_view_derate_eco.rst`):
+Closed or changed in this pass (`runs/l2pc_port_defects.rst`):
 
-- The partition's clock items. Leaves of registers whose far sinks see
-  more than 50 ps of slew at SS get a clone of their buffer in the ECO
-  stage (four leaves); the register spread fell from 76.0 to 45.6 ps at
-  SS, and port skew and clock-pin slew pass.
-- The partition's 13 slew pins of run `part_eco_full1`: each load still
-  over the limit less the margin after the repairs gets a buffer halfway
-  from its driver. The three pins over the limit now lie on another input
-  net, which the full route made worse (below).
-- Hold through the partition's timing view. `write_timing_model` writes
-  one arc per path from the late path, so the top's hold read 18 ps better
-  than flat timing from P3 into the top. The top's SDCs give the data arcs
-  of the partition copies an early derate of 0.86; read again, that
-  endpoint came within 1 ps of flat timing.
-- The top's `scan_in` setup in func mode, where `scan_en` is 0, is no
-  longer timed; `make scan-in-cone` proves on the final netlists that each
-  `scan_in` port reaches only the SI pin of its chain's first flop, whose
-  SE is `scan_en`, and its cases run in CI.
-- The ECO stage stops on any net without exactly one driver, and on a
-  session that writes no database.
+- The five port defects above, with the documents stating the mechanisms
+  as built (specification 2, 4.3, 4.5 and Table 8; interface 9, 11 and
+  Table 15; model results R1 and R4).
+- Eleven points of the documents that were false, missing or in
+  disagreement with the RTL, among them the request latency of five
+  cycles (interface 5, specification Table 21), the BIST with no clear
+  after it, and the edges of the ports after each reset.
+- CI runs the partition's function sign-off with mutants and coverage, in
+  the background beside the partition's placement. A clean clone of
+  commit 74ff31c passed `.ci/run` in 1,253 s (20.9 min), on a machine
+  that also ran both levels' layouts on 14 threads.
+- New tests for five mutant survivors of the mended RTL; one more is
+  argued equivalent.
 
 The sign-off runs hold open these items, each in `signoff/pending` with its
 cause:
