@@ -90,6 +90,16 @@ if {$mode eq "full"} {
   error "route_eco: ECO_DRT_MODE is '$mode', not incremental or full"
 }
 
+# The signal nets with two or more pins, no wire and no global route
+proc route_eco_unguided {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} { lappend nets $net }
+  }
+  return $nets
+}
+
 # The router can find no access point on a pin of a net that was not
 # touched, next to a new or moved cell (DRT-1231). That net loses its wire
 # too, and the router runs again.
@@ -572,6 +582,19 @@ if {$resume} {
     if {[llength $unguided]} { error "route_eco: [llength $unguided] nets have no global route: [lrange $unguided 0 19]" }
     puts "ROUTE_ECO: full route; wires of $removed_wires nets removed, every net has its global route"
   } else {
+    # The incremental global route can leave a net that is to be routed
+    # without a guide, and the detailed router then leaves it open: in run
+    # part_defects2 nine two-pin nets of the hold-buffer chains on the lane
+    # inputs, 0.5 to 55 um long, around which the setup repair had failed
+    # to rebuffer (RSZ-0075), had none. The whole block is then routed
+    # globally once more (3 s), which gives every such net its guides.
+    set unguided [route_eco_unguided]
+    if {[llength $unguided]} {
+      puts "ROUTE_ECO: [llength $unguided] nets to route have no global route after the incremental global route: [lmap net $unguided {$net getName}]; global route of the whole block"
+      global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco_full.rpt
+      set unguided [route_eco_unguided]
+      if {[llength $unguided]} { error "route_eco: [llength $unguided] nets to route have no global route: [lrange [lmap net $unguided {$net getName}] 0 19]" }
+    }
     # The kept wires are written FIXED for the detailed router (wire_type.tcl),
     # so that it routes the new wires around them and never rips one up. With
     # every wire open to it (runs part_eco_lanes7 and part_eco_lanes8), its

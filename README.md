@@ -157,9 +157,18 @@ design:
   interface gives that obligation no time bound.
 - The rule that no snoop goes to a losing partition after the walk cannot be
   seen at the ports, so the bench checks only its outcome at the rebind.
-- Mutant survivors (`runs/mutants.rst`): the partition's BIST address select
-  (visible only at the partition's own ports), and at the top four argued
-  equivalent or timing-only.
+- Mutant survivors of the function sign-off of commit d800d21
+  (`runs/l2pc_port_defects.rst`, section 2): the partition's BIST address
+  select (mutant 14, visible only at the partition's own ports), and at the
+  top mutant 28, the first stage of the crossing's request synchronizer,
+  argued equivalent from the reset timing of the two sides.
+- A second core reset that starts within about ten cycles of the previous
+  one's handshake can, with a slow synchronizer and a transfer starting in
+  a one-cycle window, let the core side of the crossing act on a toggle of
+  the fabric side before the fabric side has taken the new reset. A stress
+  run of back-to-back resets with gaps of 0 to 40 cycles never hit it.
+- Undefined snoop codes at the partition's own `dn_snp_type` are tested
+  only through the top.
 - The top's own logic came out at about 29,000 cells routed against the
   plan's 16,000.
 - Shift-mode flat timing leaves the registers behind clock gates untimed,
