@@ -135,8 +135,61 @@ Run ``top_defects1`` (``make top-route``, TOP_CORES 7, on the tree views of
 
 Both runs were stopped with their machine, the partition in the second
 round's incremental route and the top in detailed route, and nothing of
-them was kept. They are run again from the same commit as runs
-``part_defects2`` and ``top_defects2``.
+them was kept. They were run again from the same commit as runs
+``part_defects2`` and ``top_defects2``, on 7 threads each.
+
+Run ``part_defects2`` repeated ``part_defects1`` to the last digit through
+the second round's router (0 violations), and then stopped: ``route_eco:
+the design has unrouted nets after pass 1``. The same session run again
+with a copy of ``route_eco.tcl`` that lists such nets named nine two-pin
+nets of the hold-buffer chains on the down lane's inputs (``net8822`` to
+``net8988``, 0.5 to 55 um long), none with a global route: the
+incremental global route had given them no guide, after the setup
+repair's failed rebuffering around them (RSZ-0075), and the detailed
+router leaves a net without a guide open. A global route of the whole
+block on that database (3 s) gave all nine their guides. Commit 8d9cc26
+does this in the incremental mode of ``route_eco.tcl`` whenever a net to
+be routed has no guide, and stops the stage if one is still without. The
+ECO stage's database was kept: that stage routes in full mode, which the
+change does not touch, so its stamp was carried over to the new key by
+hand; ``make`` from the committed files takes the same path.
+
+The final stage then ran to its end (about 40 min):
+
+=============================  ===========================================
+Step                           Result
+=============================  ===========================================
+Swaps on the ECO's routes      42 cells; setup -41.3 ps, hold +6.2 ps
+Second round of repairs        25 new cells, 19 resized, 45 moved; setup
+                               -7.4 ps (TNS -21.4 ps), hold +10.0 ps in
+                               the estimate; 9 nets given guides by the
+                               whole-block global route
+Incremental route              148 nets, 0 violations after pass 1
+Swaps on that result           none chosen
+Final report                   setup -13.6 ps, TNS -36.0 ps; slew slack
+                               +36.9 ps
+=============================  ===========================================
+
+Its sign-off (``signoff run signoff/l2pc_part.toml -j 8``) ended in
+SIGNOFF OPEN with one pending row, and 28 items passed, among them clocks
+(mean register clock arrival 255.8 ps at SS, spread 41.3 ps, port skew
+23.3 ps), electrical, hold (+8.7 ps at FF), routing, DRC, LVS, gate
+simulation, equivalence and IR. The open row: setup -14.8 ps at SS on 5
+of 624 outputs, ``thru_dn_out[200]`` to ``[235]``, each the down lane's
+register ``u_link.lane_dn[*]`` through two or three hold buffers (about
+56 ps of the 160 ps that the output's budget leaves), which the hold
+repair inserted for the output's hold budget of -40 ps. The earlier
+misses of run ``part_eco_leaves1`` (the 491 ps input net and the sibling
+clock leaves) do not come back, and their pending rows were removed.
+
+Run ``top_defects2`` (``make top-route`` on the tree views of
+``part_defects2``, which are those of ``part_defects1``) repeated the
+stage figures of ``top_defects1`` and routed to 0 violations in about 3 h
+beside the partition. Its ECO stage against the partition's final views
+(``make top-final``) estimated setup +10.1 ps and hold +10.0 ps after its
+repairs, with 11 slew misses, and was in its full route when this record
+was written; the top's sign-off and the own checks on the final netlists
+have not run on the mended RTL.
 
 4 Not done or not checked
 =========================
@@ -152,3 +205,8 @@ them was kept. They are run again from the same commit as runs
   is visible only at the partition's own ports.
 * Undefined snoop codes at the partition's own ``dn_snp_type`` are tested
   only through the top, since the bench has no partition-level harness.
+* The top of the mended RTL has not reached its sign-off (section 3), so
+  its crossing entry for the reset handshake, its ``port_buffers`` row and
+  the own checks on the final netlists (scan shift, BIST, flat timing,
+  level report, IR drop) have not run on it.
+* The partition's five output setup misses of section 3 stand open.

@@ -80,3 +80,5 @@ part_round2_trial,2026-12-24,l2pc_part,"dbf63f9 route_eco.tcl, scratch session o
 part_final7,2026-12-24,l2pc_part,"f7b3164 (make part-abstract PART_CORES=7; the final stage with its second round of repairs)",final,-94.8,-520.1,-8.1,0,0,30188,4323.4,"swaps on the ECO result as in part_eco_leaves1; the second round's repairs and router as in part_round2_trial to the last digit (0 violations), then the session ended after the routing report with status 0 and wrote no database; the final report, GDS and views are those of part_eco_leaves1; sign-off OPEN with the rows of signoff/pending; record l2pc_view_derate_eco"
 part_defects1,2026-12-25,l2pc_part,"5457059 (make part-tree-views, then make part-abstract, PART_CORES=7)",final (stopped),-41.3,,,0,0,,,"mended port RTL; tree views in 11 min (cts -14.6 / +9.7 ps); grt -46.9 / +9.0 ps; route to 0 violations in about 1 h 10; ECO 88 swaps, estimate +5.5 / +2.8 ps, full route to 0; final stage 42 swaps then -41.3 ps on the routed ECO wires, second round estimate -7.4 / +10.0 ps at thru_dn_out[211]; stopped with the machine in the second round's route, nothing kept; record l2pc_port_defects"
 top_defects1,2026-12-25,l2pc_top,"5457059 (make top-route TOP_CORES=7 on the tree views of part_defects1)",route (stopped),-2.3,,-2.0,,92,,,"cts -3.7 / +9.9 ps; grt -2.3 / -2.0 ps; stopped with the machine at 92 violations in detailed route, nothing kept; record l2pc_port_defects"
+part_defects2,2026-12-25,l2pc_part,"5457059 RTL, scripts of 8d9cc26 (make part-tree-views, then make part-abstract, PART_CORES=7)",final,-14.8,-42.0,8.7,0,0,30942,4424.7,"repeats part_defects1 through the second round's router; stopped on nine unguided hold-buffer nets of the lane inputs, mended in route_eco.tcl (whole-block global route when a net to route has no guide) and the final stage run again: 148 nets routed to 0, final report -13.6 ps; sign-off OPEN, 28 passed, one pending row: output setup -14.8 ps at SS on 5 of 624 thru_dn_out ports behind the down lane's hold buffers; clocks pass (mean arrival 255.8 ps, spread 41.3, port skew 23.3 ps); record l2pc_port_defects"
+top_defects2,2026-12-25,l2pc_top,"5457059 (make top-route TOP_CORES=7 on the tree views of part_defects2, then make top-final on its final views)",route,-2.3,,-2.0,0,0,,,"cts -3.7 / +9.9 ps; grt -2.3 / -2.0 ps; detailed route to 0 violations in about 3 h beside the partition; ECO repairs estimate +10.1 / +10.0 ps with 11 slew misses, full route in progress when recorded; record l2pc_port_defects"

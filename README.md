@@ -12,55 +12,53 @@ can be power-gated. The design has two levels: the slice partition
 
 ![Routed partition l2pc_part](doc/images/l2pc_part_routed.png)
 
-The routed slice partition (run `part_eco_full1`, drawn by `make
-pictures`): eight tag macros in mirrored pairs along the south edge, flops
-in blue, logic to the north and toward the inner (east) edge. The routed
-strip (run `top_final_spine3`) is in `doc/images/l2pc_top_routed.png`, and
-the drop maps of both levels at 1.25 times the workload's power, copied
-from this pass's `make ir-drop`, in `doc/images/l2pc_part_drop.png` and
-`doc/images/l2pc_top_drop.png`.
+The routed slice partition (run `part_defects2`, drawn by the
+partition's half of `make pictures`): eight tag macros in mirrored pairs
+along the south edge, flops in blue, logic to the north and toward the
+inner (east) edge. The routed strip (run `top_final_spine3`, of the RTL
+before the port repairs) is in `doc/images/l2pc_top_routed.png`, and the
+drop maps of both levels at 1.25 times the workload's power, from `make
+ir-drop` on the layouts of runs `part_eco_full1` and `top_final_spine3`,
+in `doc/images/l2pc_part_drop.png` and `doc/images/l2pc_top_drop.png`.
 
 ## Targets and results
 
 The table gives the specification's targets against the latest measured
 figures. Each names the run in `runs/runs.csv`, the sign-off run or the own
-check that made it. The partition's figures come from run
-`part_eco_leaves1` (scripts of commit dbf63f9: the ECO stage with its clock
-leaves, long nets and full route, on the routed partition of run
-`part_route_lanes5`) and its sign-off run, recorded in `runs/signoff.csv`.
-The top's come from run `top_final_spine3` (scripts of commit 410c985,
-before the top's new SDCs of commit bb0c232) and its sign-off run; the
-own checks' figures (scan shift, BIST, flat timing, level report, IR drop)
-are those of the layouts of runs `part_eco_full1` and `top_final_spine3`.
-The tag macro's view is typical-only with a 10% derate, so every path
-through it is an estimate.
-
-These layout figures are of the RTL of commit 4088ccb. Five port defects
-were mended after it (commit 5457059, below), and the layouts of the
-mended RTL had not finished when this README was written (section Status).
-The function figures (snoop latency, walk, requests, mutants, coverage) are
-of the mended RTL and its bench, commit d800d21, from the function
-sign-off runs of `runs/l2pc_port_defects.rst`.
+check that made it. The partition's layout figures come from run `part_defects2`
+(the RTL of commit 5457059, the mended RTL, and the scripts of commit
+8d9cc26) and its sign-off run, recorded in `runs/signoff.csv`. The top's
+come from run `top_final_spine3`, of the RTL of commit 4088ccb before the
+five port repairs and of the scripts of commit 410c985, and its sign-off
+run; the top of the mended RTL is routed (run `top_defects2`) and its ECO
+and final stages had not ended when this README was written (section
+Status). The own checks' figures (scan shift, BIST, flat timing, level
+report, IR drop) are those of the layouts of runs `part_eco_full1` and
+`top_final_spine3`, of the RTL before the repairs. The function figures
+(snoop latency, walk, requests, mutants, coverage) are of the mended RTL
+and its bench, commit d800d21, from the function sign-off runs of
+`runs/l2pc_port_defects.rst`. The tag macro's view is typical-only with a
+10% derate, so every path through it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 938 ps at SS, 0.63 V, 100 C | routed and extracted: setup -94.8 ps at SS on 13 of 8,792 endpoints from `slc_upd_set[6]`, hold -8.1 ps at FF on 12 (run `part_eco_full1` before it: -1.5 ps and +7.2 ps) | `signoff run signoff/l2pc_part.toml`, run `part_eco_leaves1` |
+| Core clock, partition | 938 ps at SS, 0.63 V, 100 C | routed and extracted: every register path and input met; setup -14.8 ps at SS on 5 of 624 outputs, `thru_dn_out[200]` to `[235]` of the down lane's register; hold +8.7 ps at FF | `signoff run signoff/l2pc_part.toml`, run `part_defects2` |
 | Core clock, top | 938 ps | routed and extracted: setup -13.2 ps at SS on 30 inputs from `req3_addr[32]` and -47.6 ps on two `scan_in` paths through feed-throughs; hold met at every corner, slice inputs included | `signoff run signoff/l2pc_top.toml`, run `top_final_spine3` |
 | Snoop latency | at most 10 cycles | 10 | bench under `signoff` |
 | Walk of 256 sets | at most 256 cycles | 256 | bench under `signoff` |
 | Accepted requests | about 3 of 4 a cycle, derived 2.9 | 2.73 a cycle | bench workload run |
-| Partition utilization | 53% | 53.0% at freeze, 56.5% routed | outline log, `signoff` run of `part_eco_full1` |
-| Partition tree | 85 ps at SS (Table 14) | 256.8 ps at SS (mean of the register clock pins), spread 45.6 ps; port skew within 46.9 ps | flow's final report and `signoff` run of `part_eco_leaves1` |
-| Partition clock-pin slew | 60 ps at typical | met on all 4,200 pins | `signoff` run of `part_eco_leaves1` |
+| Partition utilization | 53% | 53.0% at freeze, 57.3% routed | outline log, `signoff` run of `part_defects2` |
+| Partition tree | 85 ps at SS (Table 14) | 255.8 ps at SS (mean of the register clock pins), spread 41.3 ps; port skew 23.3 ps | `signoff` run of `part_defects2` |
+| Partition clock-pin slew | 60 ps at typical | met on every register clock pin (the sign-off figure `clock_slew_ps` is 44.0) | `signoff` run of `part_defects2` |
 | Partition clock pins at the top | one arrival (Table 3) | 353.2 to 366.9 ps at SS, 219.4 to 247.8 ps at FF (flow's final report) | `top_final_spine3` |
-| Layers | partition to M6, top to M7, M8 and M9 for supply | routing, DRC and LVS clean at both levels | `signoff` runs of `part_eco_full1` and `top_final_spine3` |
+| Layers | partition to M6, top to M7, M8 and M9 for supply | routing, DRC and LVS clean at both levels | `signoff` runs of `part_defects2` and `top_final_spine3` |
 | Static IR drop | 3% per rail at 1.25 times peak power | VDD 1.615%, VSS 1.779% (partition 0.440% and 0.363%, top 1.175% and 1.416%) | `make ir-drop` on these layouts |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | function `signoff` runs of commit d800d21 |
 | Line and branch coverage | 90% each | partition 99.7% and 98.8%; top 99.6% and 98.5% | function `signoff` runs of commit d800d21 |
 | Scan chains | four per partition, four at the top | all 36 shift, 37,872 flops; BIST passes on the final netlists | `make scan-shift`, `make bist-gates` on these layouts |
 | Partition registers against the top's | within Table 3's allowance | -4.9 to +8.9 ps at SS, -5.3 to +24.9 ps at FF (routed, flat) | `make flat-timing` on these layouts |
 | SLVT share | at most 25% of cells at each level | 10.59% (partition 3,103 of 30,152, top 3,911 of 30,239) | `make level-report` |
-| Cells, partition and top | about 25,000 and 16,000 | 30,188 and 30,239 routed | `part_eco_leaves1`, `top_final_spine3` |
+| Cells, partition and top | about 25,000 and 16,000 | 30,942 and 30,239 placed in the routed blocks | `signoff` run of `part_defects2`, `top_final_spine3` |
 
 ## Status
 
@@ -70,19 +68,20 @@ Five port defects were found after RTL freeze and mended in one RTL change
 (commit 5457059), each with a test in the bench that fails on the RTL of
 commit 4088ccb (`runs/l2pc_port_defects.rst`). The function sign-off of
 both levels passes on the mended RTL and its bench (commit d800d21). The
-layouts of the mended RTL (runs `part_defects1` and `top_defects1`) were
-stopped with their machine before their ends, the partition in its final
-stage's second round of repairs and the top in detailed route, and their
-results were lost (`runs/l2pc_port_defects.rst`, section 3). Both levels
-are being laid out again from the same RTL (runs `part_defects2` and
-`top_defects2`). Until they end, the top's sign-off and the own checks on
-final netlists (scan shift, BIST on the netlists, flat timing, level
-report, IR drop) have not run on the mended RTL, and the figures of those
-rows come from the layouts of runs `part_eco_full1` and
-`top_final_spine3`, of earlier RTL. The layouts of the mended RTL are new
-runs of the whole flow, ECO stages included. The tree holds no ECO script
-or patch outside the flow, so none is left that the new layout does not
-need.
+partition was laid out again from the mended RTL (run `part_defects2`,
+after a first run that was stopped with its machine), and its sign-off
+ends in SIGNOFF OPEN with one pending row: setup -14.8 ps at SS on 5 of 624
+outputs of the down lane's register. Every other item passes, the clock
+items and electrical among them. The top was routed on the partition's
+tree views (run `top_defects2`), and its ECO and final stages against the
+partition's final views were running when this pass ended. So the top's
+sign-off and the own checks on final netlists (scan shift, BIST on the
+netlists, flat timing, level report, IR drop) have not run on the mended
+RTL; the figures of those rows come from the layouts of runs
+`part_eco_full1` and `top_final_spine3`, of the RTL before the repairs.
+The layouts of the mended RTL are new runs of the whole flow, ECO stages
+included. The tree holds no ECO script or patch outside the flow, so none
+is left that the new layout does not need.
 
 RTL freeze was declared at commit 1dbada7. Two changes followed it, each
 for the reasons its commit and run record give:
@@ -118,27 +117,33 @@ Closed or changed in this pass (`runs/l2pc_port_defects.rst`):
   that also ran both levels' layouts on 14 threads.
 - New tests for five mutant survivors of the mended RTL; one more is
   argued equivalent.
+- The partition's misses of run `part_eco_leaves1` (setup -94.8 ps and
+  slew on one rerouted input net, hold -8.1 ps from two sibling clock
+  leaves): the final stage's second round of repairs now runs to its end,
+  after `route_eco.tcl` gives a global route to any net to be routed that
+  the incremental global route left without one (commit 8d9cc26), and
+  those rows are gone from `signoff/pending` (run `part_defects2`).
 
 The sign-off runs hold open these items, each in `signoff/pending` with its
 cause:
 
 | Level | Check | Figure | Cause and next step |
 |---|---|---|---|
-| partition | slack | setup -94.8 ps at SS on 13 endpoints from `slc_upd_set[6]`; hold -8.1 ps at FF on 12 | the ECO stage's full route gives every net a new wire, on which its repairs were not timed: one 55 um input net at 491 ps of slew, and two sibling clock leaves 52 ps apart. A second round of repairs on the routed wires read -5.9 / +6.5 ps on a copy; as a stage its session ended without writing (run `part_final7`) |
-| partition | electrical | slew up to 491 ps on 3 pins | the same input net |
-| top | slack | setup -13.2 ps on 30 inputs, -47.6 ps on two `scan_in` paths | run `top_final_spine3`, before this pass; the `scan_in` paths are no longer timed in func mode, and the top's new ECO stage has not yet run to its end |
+| partition | slack | setup -14.8 ps at SS on 5 of 624 outputs, `thru_dn_out[200]` to `[235]` | each runs from the down lane's register through two or three hold buffers (about 56 ps of its 160 ps), inserted by the hold repair for the output's hold budget of -40 ps at FF; the second round of repairs stopped at -7.4 ps in its estimate. Next: a repair that trades the hold buffers' delay against the output's setup on these five paths, from the routed database (run `part_defects2`) |
+| top | slack | setup -13.2 ps on 30 inputs, -47.6 ps on two `scan_in` paths | run `top_final_spine3`, of the RTL before the repairs; the `scan_in` paths are no longer timed in func mode; the top of the mended RTL (run `top_defects2`) had not reached its sign-off |
 | top | electrical | slew up to 436 ps on 51 pins; 1,464 ports without a buffer | logic pins that the top's ECO stage of that run (threshold swaps only) did not repair; the slcN ports that the partition buffers itself (`make port-buffer-check` passes), which the check does not see (a `tool:` row) |
-| top | levels | the partition's run does not pass | the partition's open items |
+| top | levels | the partition's run does not pass | the partition's output setup row |
 | both | flat timing | ports -82.3 ps setup at SS on 367 endpoints; hold -9.3 ps at FF on 22 up-link paths into the top | on the layouts of runs `part_eco_full1` and `top_final_spine3`: the port budgets counted from the mean over every register, partitions included (about 24 ps later than the top's own), and the hold that the partition's view hid (above); in shift mode check_setup leaves 25,362 endpoints behind clock gates unconstrained (`runs/flat_timing.rst`) |
 
 Open, in the order of the next work:
 
-- The partition's second round of repairs as a stage to its end (the
-  session that ended without writing gives no cause), or a full route that
-  keeps the untouched clock wires, so that the repairs are timed on the
-  wires that ship; then the partition's views, the top's ECO stage (its
-  long-net step is mended and passed a dry run) and both sign-offs.
-- The partition's tree, 256.8 ps against the 85 ps of Table 14. The
+- The top of the mended RTL: its ECO and final stages on the partition's
+  final views (`make -o part-abstract top-final`, about 2 h), its sign-off
+  (the `tool:` row of `port_buffers` tried again there), and the own
+  checks on both final netlists: `make flat-timing scan-shift bist-gates
+  level-report ir-drop`.
+- The partition's five output setup misses of the down lane's register.
+- The partition's tree, 255.8 ps against the 85 ps of Table 14. The
   builder hangs every register six or seven `BUFx12` stages behind the
   clock pin, and stronger buffers moved the latency by 10 ps at most
   (`runs/l2pc_part_clock_tree.rst`, section 5); a structure of its own (a
