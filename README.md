@@ -114,7 +114,8 @@ Closed or changed in this pass (`runs/l2pc_port_defects.rst`):
 - CI runs the partition's function sign-off with mutants and coverage, in
   the background beside the partition's placement. A clean clone of
   commit 74ff31c passed `.ci/run` in 1,253 s (20.9 min), on a machine
-  that also ran both levels' layouts on 14 threads.
+  that also ran both levels' layouts on 14 threads, and clean clones of
+  commits 46c058e and a7a5470 passed it with 14 of 14 checks.
 - New tests for five mutant survivors of the mended RTL; one more is
   argued equivalent.
 - The partition's misses of run `part_eco_leaves1` (setup -94.8 ps and
