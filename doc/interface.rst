@@ -507,9 +507,11 @@ resource, or states that the order is free.
    | pending forward                | forward, a first snoop still in P4 counting as listed, so after  |
    |                                | an invalidating snoop it misses. This holds until the forward    |
    |                                | leaves the list, three cycles after the write of its SNP update  |
-   |                                | is issued. A REQ or FILL update to that way accepted at or after |
-   |                                | the forward's snoop's P3 edge is newer and takes over from the   |
-   |                                | forward.                                                         |
+   |                                | is issued, or later when its update writes nothing and commands  |
+   |                                | sent before that update are not yet answered (row 'Snoop forward |
+   |                                | and walker command to one way'). A REQ or FILL update to that    |
+   |                                | way accepted at or after the forward's snoop's P3 edge is newer  |
+   |                                | and takes over from the forward.                                 |
    +--------------------------------+------------------------------------------------------------------+
    | Snoop and REQ, FILL or SNP     | The snoop has the access first, and it is answered with every    |
    | update to one set              | such update that the partition accepted before the snoop's P3    |
@@ -525,12 +527,14 @@ resource, or states that the order is free.
    | command to one way             | command goes first, the slice still serves the forward, reading  |
    |                                | the line back from memory behind its own write-back, and the SNP |
    |                                | update writes nothing. A snoop that reads the way while the      |
-   |                                | command's CMD answer is still queued hits and is forwarded in    |
-   |                                | the same way. That SNP update waits until the CMD answer has     |
-   |                                | been written, so the forward answers later snoops of the line    |
-   |                                | until the invalid entry is in the array. The line is written     |
-   |                                | back once, and the duplicate ends in I because the walker's      |
-   |                                | commands invalidate.                                             |
+   |                                | command's CMD answer is not yet written hits and is forwarded in |
+   |                                | the same way. A forward whose SNP update writes nothing stays    |
+   |                                | listed until every command sent before that update has its CMD   |
+   |                                | answer written, whether the slice had presented the answer or    |
+   |                                | not and whatever set and way the update carries. The forward     |
+   |                                | therefore answers later snoops of the line until the invalid     |
+   |                                | entry is in the array. The line is written back once, and the    |
+   |                                | duplicate ends in I because the walker's commands invalidate.    |
    +--------------------------------+------------------------------------------------------------------+
    | Walker read and tag update to  | A REQ, FILL or SNP update has the access before the walker, and  |
    | one set                        | CMD answers have it once two are queued. A read after the write  |
@@ -542,9 +546,8 @@ resource, or states that the order is free.
    | write to one set and way       | waits is dropped and found again by a later read.                |
    +--------------------------------+------------------------------------------------------------------+
    | Two updates to one way         | They are written in arrival order. A REQ, FILL or SNP update     |
-   |                                | that arrives while an older CMD answer to its way is queued      |
-   |                                | waits until the older CMD answers have been written, and so does |
-   |                                | a SNP update that writes nothing.                                |
+   |                                | that writes and arrives while an older CMD answer to its way is  |
+   |                                | queued waits until the older CMD answers have been written.      |
    +--------------------------------+------------------------------------------------------------------+
    | Move and requests              | Requests whose bucket is in M are held at their ports from step  |
    |                                | 2 until the rebind (step 6) and are then routed by the new       |

@@ -280,15 +280,21 @@ R3    After step 5, the router sends no snoop to a partition that loses a       
 R4    A forward that names a line which the slice has let go (invalidated by a    5.4
       command or replaced by a fill) is still served. The slice reads the line
       back from memory behind its own write-back and answers with a SNP update
-      that writes nothing. That update waits until every older CMD answer to
-      its set and way is written, so the forward overrides the old entry until
-      the invalidate is in the array.
+      that writes nothing. The forward then stays listed until every command
+      sent to the slice before that update has its CMD answer written, so it
+      overrides the old entry until the invalidate is in the array.
 R5    WALK first queues one drain command, and the walker reads set 0 only once   5.5
       that drain's CMD update has been written. The closing drain stays.
 R6    P3 applies to its read data the tag write issued in P1 while the snoop was  5.6
       in P2. A forward may then leave the list in the cycle its SNP update is
       written.
 ====  ==========================================================================  ========
+
+The message model keeps one update queue in arrival order, so a CMD answer
+cannot trail the SNP update there, and the wait of R4 is not exercised by the
+model. The testbench's walk test covers it, with the slice model presenting
+CMD answers late and SNP updates that write nothing with other set and way
+values.
 
 7. Modelling decisions
 ======================

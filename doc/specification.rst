@@ -256,7 +256,8 @@ One source has the macros in each cycle. Table 8 gives the priority.
    3         ECC write-back      one-entry register
    4         main update         REQ, FILL and SNP updates, in arrival order
    5         CMD update          while the CMD FIFO holds two or more, or a
-                                 main update waits for it (section 4.5)
+                                 main update (section 4.5) or a listed forward
+                                 (section 4.3) waits for it
    6         walker              one set a cycle during a walk
    7         CMD update          otherwise
    ========  ==================  ================================================
@@ -278,7 +279,9 @@ way, type and the tag of the snoop. The forward list has eight entries, one per
 snoop credit. An entry leaves the list three cycles after the write of its SNP
 update is issued, or three cycles after the update leaves its FIFO when it
 writes nothing, and its snoop credit is returned then. The delay lets a snoop
-that read the set before that write still find the entry.
+that read the set before that write still find the entry. An entry whose
+update writes nothing may also wait for walker commands, as described below.
+Entries leave in list order.
 
 A tag update accepted before a snoop's P3 edge is seen by the snoop, and one
 accepted at that edge or later is not. P3 therefore replaces the entry read
@@ -290,14 +293,22 @@ in P1 and the result is registered at the P2 edge, which keeps P3 short.
 
 The answer to a walker command (CMD) is the one exception. It may wait for the
 walker's reads while fewer than two are queued (Table 8), and until it is
-written a snoop can still hit the old entry and be forwarded. This is correct,
-because the slice serves a forward for a line that it has already let go and
-answers it with an update that writes nothing (rule R4 of the protocol
-model-checking results). That SNP update waits in the main FIFO until every
-older CMD answer to its set and way has been written (section 4.5), so the
-forward overrides the old entry until the invalid entry is in the array. A
-later snoop of the line is answered from the forward's next state and then
-from the array, never from the old entry.
+written a snoop can still hit the old entry and be forwarded. The slice serves
+a forward for a line that it has already let go and answers it with an update
+that writes nothing (rule R4 of the protocol model-checking results). Only a
+command that the slice accepted before it presented that update can have taken
+the line, and the update carries no set or way that counts. When the partition
+accepts a SNP update with ``write`` = 0, it therefore takes the number of
+commands sent to the slice whose CMD answers have not yet been written (or
+have not left their FIFO with ``write`` = 0), whether the slice has presented
+them or not. The forward that the update answers stays in the list until that
+many CMD answers have been written, and then three cycles more. While a listed
+forward waits, the CMD answers pass the walker (Table 8). A later snoop of the
+line is answered from the forward's next state until the invalid entry is in
+the array, and then from the array, never from the old entry. The wait covers
+every earlier command, not only those to the forward's set and way, so it
+lasts as long as the slice takes to answer the commands sent before its
+update. Without outstanding commands it is zero.
 
 A second snoop to a line can arrive while the first snoop's forward is still in
 the list. In P3, a snoop whose set and tag equal those of a listed forward, or
@@ -332,8 +343,7 @@ it leaves the FIFO.
 
 A main update that writes a set and way for which an older CMD answer with
 ``write`` = 1 is still queued waits until every older CMD answer has been
-written. A SNP update to such a set and way waits in the same way when it
-writes nothing. The main update has the higher priority, so without the wait it
+written. The main update has the higher priority, so without the wait it
 would be written first and then overwritten by the older answer. While it
 waits, the CMD answers pass the walker.
 

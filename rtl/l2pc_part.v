@@ -382,7 +382,11 @@ module l2pc_part #(
     wire [7:0]  list_valid;
     wire [63:0] list_set;
     wire [7:0]  retire_slots;
-    wire        forward_retire;
+    wire        forward_done;
+    wire        forward_waiting;
+    wire        snoop_accepted;
+    wire [11:0] snoop_wait;
+    wire        command_done;
     wire        accepted_valid;
     wire [7:0]  accepted_set;
     wire [2:0]  accepted_way;
@@ -394,38 +398,42 @@ module l2pc_part #(
     endgenerate
 
     l2pc_snoop_resp u_snoop (
-        .clk            (core_clk),
-        .rst            (rst),
-        .p2_set         (p2_set),
-        .p2_tag         (p2_tag),
-        .p3_snoop       (p3_snoop),
-        .p3_set         (p3_set),
-        .p3_tag         (p3_tag),
-        .p3_type        (p3_type),
-        .p3_port        (p3_port),
-        .p3_hit         (p3_hit),
-        .p3_double      (p3_double),
-        .p3_state       (p3_state),
-        .resp_valid     (resp_valid),
-        .resp_port      (resp_port),
-        .resp_code      (resp_code),
-        .credit_miss    (snp_credit_miss),
-        .credit_retire  (snp_credit_retire),
-        .pushed         (pushed),
-        .pushed_slot    (pushed_slot),
-        .list_valid     (list_valid),
-        .list_set       (list_set),
-        .retire_slots   (retire_slots),
-        .forward_retire (forward_retire),
-        .accepted_valid (accepted_valid),
-        .accepted_set   (accepted_set),
-        .accepted_way   (accepted_way),
-        .slc_snp_valid  (slc_snp_valid),
-        .slc_snp_ready  (slc_snp_ready),
-        .slc_snp_set    (slc_snp_set),
-        .slc_snp_way    (slc_snp_way),
-        .slc_snp_tag    (slc_snp_tag),
-        .slc_snp_type   (slc_snp_type)
+        .clk             (core_clk),
+        .rst             (rst),
+        .p2_set          (p2_set),
+        .p2_tag          (p2_tag),
+        .p3_snoop        (p3_snoop),
+        .p3_set          (p3_set),
+        .p3_tag          (p3_tag),
+        .p3_type         (p3_type),
+        .p3_port         (p3_port),
+        .p3_hit          (p3_hit),
+        .p3_double       (p3_double),
+        .p3_state        (p3_state),
+        .resp_valid      (resp_valid),
+        .resp_port       (resp_port),
+        .resp_code       (resp_code),
+        .credit_miss     (snp_credit_miss),
+        .credit_retire   (snp_credit_retire),
+        .pushed          (pushed),
+        .pushed_slot     (pushed_slot),
+        .list_valid      (list_valid),
+        .list_set        (list_set),
+        .retire_slots    (retire_slots),
+        .forward_done    (forward_done),
+        .snoop_accepted  (snoop_accepted),
+        .snoop_wait      (snoop_wait),
+        .command_done    (command_done),
+        .forward_waiting (forward_waiting),
+        .accepted_valid  (accepted_valid),
+        .accepted_set    (accepted_set),
+        .accepted_way    (accepted_way),
+        .slc_snp_valid   (slc_snp_valid),
+        .slc_snp_ready   (slc_snp_ready),
+        .slc_snp_set     (slc_snp_set),
+        .slc_snp_way     (slc_snp_way),
+        .slc_snp_tag     (slc_snp_tag),
+        .slc_snp_type    (slc_snp_type)
     );
 
     // ------------------------------------------------------------------
@@ -435,34 +443,39 @@ module l2pc_part #(
     wire older_written;
 
     l2pc_update u_update (
-        .clk            (core_clk),
-        .rst            (rst),
-        .slc_upd_valid  (slc_upd_valid),
-        .slc_upd_ready  (slc_upd_ready),
-        .slc_upd_set    (slc_upd_set),
-        .slc_upd_way    (slc_upd_way),
-        .slc_upd_tag    (slc_upd_tag),
-        .slc_upd_state  (slc_upd_state),
-        .slc_upd_write  (slc_upd_write),
-        .slc_upd_kind   (slc_upd_kind),
-        .slc_upd_ticket (slc_upd_ticket),
-        .update_request (update_request),
-        .update_urgent  (update_urgent),
-        .update_set     (update_set),
-        .update_way     (update_way),
-        .update_word    (update_word),
-        .update_grant   (update_grant),
-        .retire_valid   (retire_valid),
-        .retire_ticket  (retire_ticket),
-        .command_answer (command_answer),
-        .older_written  (older_written),
-        .forward_retire (forward_retire),
-        .pending_set    (p1_set),
-        .pending_ways   (pending_ways),
-        .pending_words  (pending_words),
-        .accepted_valid (accepted_valid),
-        .accepted_set   (accepted_set),
-        .accepted_way   (accepted_way)
+        .clk             (core_clk),
+        .rst             (rst),
+        .slc_upd_valid   (slc_upd_valid),
+        .slc_upd_ready   (slc_upd_ready),
+        .slc_upd_set     (slc_upd_set),
+        .slc_upd_way     (slc_upd_way),
+        .slc_upd_tag     (slc_upd_tag),
+        .slc_upd_state   (slc_upd_state),
+        .slc_upd_write   (slc_upd_write),
+        .slc_upd_kind    (slc_upd_kind),
+        .slc_upd_ticket  (slc_upd_ticket),
+        .update_request  (update_request),
+        .update_urgent   (update_urgent),
+        .update_set      (update_set),
+        .update_way      (update_way),
+        .update_word     (update_word),
+        .update_grant    (update_grant),
+        .retire_valid    (retire_valid),
+        .retire_ticket   (retire_ticket),
+        .command_answer  (command_answer),
+        .older_written   (older_written),
+        .command_sent    (slc_wb_valid & slc_wb_ready),
+        .forward_waiting (forward_waiting),
+        .forward_done    (forward_done),
+        .snoop_accepted  (snoop_accepted),
+        .snoop_wait      (snoop_wait),
+        .command_done    (command_done),
+        .pending_set     (p1_set),
+        .pending_ways    (pending_ways),
+        .pending_words   (pending_words),
+        .accepted_valid  (accepted_valid),
+        .accepted_set    (accepted_set),
+        .accepted_way    (accepted_way)
     );
 
     // ------------------------------------------------------------------

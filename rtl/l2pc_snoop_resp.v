@@ -35,8 +35,12 @@ module l2pc_snoop_resp (
     output wire [63:0]  list_set,
     output wire [7:0]   retire_slots,
 
-    // retire after the SNP update is written
-    input  wire         forward_retire,
+    // release after the SNP update and the commands before it
+    input  wire         forward_done,
+    input  wire         snoop_accepted,
+    input  wire [11:0]  snoop_wait,
+    input  wire         command_done,
+    output reg          forward_waiting,
 
     // accepted array writes, one cycle late
     input  wire         accepted_valid,
@@ -73,6 +77,55 @@ module l2pc_snoop_resp (
     reg [2:0]  tail;
     reg [2:0]  send;
 
+    genvar slot;
+
+    // ------------------------------------------------------------------
+    // Release
+    // ------------------------------------------------------------------
+    // A forward answered by an update that writes nothing keeps overriding
+    // until every command sent before that update is written, since one of
+    // them may have taken the line and its invalidate may still be queued.
+    // Forwards leave in order, so a done forward can wait behind the head.
+    reg  [2:0]  answer;
+    reg  [3:0]  done_count;
+    reg  [11:0] slot_wait    [0:7];
+    reg  [7:0]  slot_waiting;
+    wire        forward_retire;
+
+    assign forward_retire = ((done_count != 4'd0) | forward_done) & ~slot_waiting[head];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            answer          <= 3'd0;
+            done_count      <= 4'd0;
+            forward_waiting <= 1'b0;
+        end else begin
+            answer          <= answer + {2'b00, snoop_accepted};
+            done_count      <= done_count + {3'd0, forward_done} - {3'd0, forward_retire};
+            forward_waiting <= (slot_waiting != 8'h00);
+        end
+    end
+
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_wait
+            wire [11:0] wait_next;
+
+            assign wait_next = (snoop_accepted & (answer == slot))        ? snoop_wait :
+                               (command_done & (slot_wait[slot] != 12'd0)) ? slot_wait[slot] - 12'd1 :
+                                                                            slot_wait[slot];
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    slot_wait[slot]    <= 12'd0;
+                    slot_waiting[slot] <= 1'b0;
+                end else begin
+                    slot_wait[slot]    <= wait_next;
+                    slot_waiting[slot] <= (wait_next != 12'd0);
+                end
+            end
+        end
+    endgenerate
+
     // ------------------------------------------------------------------
     // Pending forward override
     // ------------------------------------------------------------------
@@ -102,7 +155,6 @@ module l2pc_snoop_resp (
 
     wire [7:0] slot_overwritten;
 
-    genvar slot;
     generate
         for (slot = 0; slot < 8; slot = slot + 1) begin : g_match
             assign slot_overwritten[slot] = accepted_ways[slot_way[slot]] & (accepted_set == slot_set[slot]);

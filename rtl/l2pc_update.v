@@ -29,7 +29,14 @@ module l2pc_update (
     output wire [4:0]  retire_ticket,
     output wire        command_answer,
     output wire        older_written,
-    output wire        forward_retire,
+
+    // forward list release
+    input  wire        command_sent,
+    input  wire        forward_waiting,
+    output wire        forward_done,
+    output wire        snoop_accepted,
+    output wire [11:0] snoop_wait,
+    output reg         command_done,
 
     // queued writes to the set of a read in P2
     input  wire [7:0]   pending_set,
@@ -168,9 +175,7 @@ module l2pc_update (
 
     // An update that writes a set and way with an older command answer
     // still queued waits until every older answer has been written, so the
-    // two FIFOs never reorder writes to one entry. A forward's SNP update
-    // waits in the same way even when it writes nothing, so the forward
-    // keeps overriding the old entry until the command's invalidate lands.
+    // two FIFOs never reorder writes to one entry.
     reg  [3*DEPTH-1:0] entry_hold;
     wire [3*DEPTH-1:0] hold_next;
     wire [DEPTH-1:0]   command_conflict;
@@ -196,8 +201,7 @@ module l2pc_update (
         end
     endgenerate
 
-    assign hold_start = ((slc_upd_write | (slc_upd_kind == KIND_SNP)) & (command_conflict != {DEPTH{1'b0}})) ?
-                        command_count_next : 3'd0;
+    assign hold_start = (slc_upd_write & (command_conflict != {DEPTH{1'b0}})) ? command_count_next : 3'd0;
 
     always @(posedge clk) begin
         entry_hold <= hold_next;
@@ -225,9 +229,11 @@ module l2pc_update (
     // Write request
     // ------------------------------------------------------------------
     // The main FIFO goes first. Command answers pass the walker once two
-    // are queued, or when a held main update waits for them.
+    // are queued, or when a held main update or a listed forward waits for
+    // them.
     assign update_request = main_request | command_request;
-    assign update_urgent  = main_request | (command_request & ((command_count >= 3'd2) | (head_valid & head_held)));
+    assign update_urgent  = main_request |
+                            (command_request & ((command_count >= 3'd2) | (head_valid & head_held) | forward_waiting));
     assign update_set     = main_request ? entry_set[head]  : command_set[command_head];
     assign update_way     = main_request ? entry_way[head]  : command_way[command_head];
     assign update_word    = main_request ? entry_word[head] : command_word[command_head];
@@ -327,8 +333,9 @@ module l2pc_update (
 
     assign older_written = (older_count == 3'd0);
 
-    // A forward leaves the list two cycles after its update is written,
-    // once every snoop that read the old entry has passed the override.
+    // Forward and command releases, two cycles after the write is issued or
+    // the update leaves without one, so that a snoop that read the set
+    // before that write still finds the forward
     reg [1:0] forward_delay;
 
     always @(posedge clk) begin
@@ -338,6 +345,32 @@ module l2pc_update (
             forward_delay <= {forward_delay[0], pop & (head_kind == KIND_SNP)};
     end
 
-    assign forward_retire = forward_delay[1];
+    assign forward_done = forward_delay[1];
+
+    always @(posedge clk) begin
+        if (rst)
+            command_done <= 1'b0;
+        else
+            command_done <= command_pop;
+    end
+
+    // Commands sent to the slice and not yet released. A SNP update that
+    // writes nothing may follow a command that took its line from the
+    // slice, and only commands sent before it can have done so, so its
+    // forward waits for that many releases.
+    reg  [11:0] command_open;
+    wire [11:0] command_open_next;
+
+    assign command_open_next = command_open + {11'd0, command_sent} - {11'd0, command_done};
+
+    always @(posedge clk) begin
+        if (rst)
+            command_open <= 12'd0;
+        else
+            command_open <= command_open_next;
+    end
+
+    assign snoop_accepted = push_main & (slc_upd_kind == KIND_SNP);
+    assign snoop_wait     = slc_upd_write ? 12'd0 : command_open_next;
 
 endmodule
