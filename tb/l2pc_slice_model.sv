@@ -60,6 +60,7 @@ module l2pc_slice_model #(
     logic [4:0]  ticket;
     bit          is_fill;
     int          fill_seq;
+    int          due;
   } upd_t;
 
   typedef struct {
@@ -86,6 +87,7 @@ module l2pc_slice_model #(
     int          due;
     int          seq_limit;
     int          ready_at;
+    int          taken;
   } cmd_t;
 
   upd_t  req_q[$];
@@ -93,6 +95,7 @@ module l2pc_slice_model #(
   fill_t fills[$];
   mem_t  mems[$];
   cmd_t  cmds[$];
+  upd_t  held_cmd_q[$];
   int    seq;
   int    out_fill_seq;
   bit    cleared;
@@ -157,6 +160,7 @@ module l2pc_slice_model #(
     fills.delete();
     mems.delete();
     cmds.delete();
+    held_cmd_q.delete();
     for (int s = 0; s < 256; s++)
       for (int w = 0; w < 8; w++) begin
         slice_st[INDEX][s][w]  = ST_I;
@@ -176,6 +180,8 @@ module l2pc_slice_model #(
       slice_st[INDEX][snp_set][snp_way] = nx;
       if (st == ST_M && nx != ST_M) void'(add_mem_write());
       push_oth(snp_set, snp_way, snp_tag, nx, 1'b1, KIND_SNP);
+    end else if (slc_snp_scramble[INDEX]) begin
+      push_oth(snp_set ^ 8'h80, snp_way ^ 3'h4, ~snp_tag, ST_M, 1'b0, KIND_SNP);
     end else begin
       push_oth(snp_set, snp_way, snp_tag, ST_I, 1'b0, KIND_SNP);
     end
@@ -262,6 +268,21 @@ module l2pc_slice_model #(
   // ===========================================================================
   // Walker command
   // ===========================================================================
+  // An answer waits in its own queue while the delay is set or an older one
+  // still waits there, so the CMD updates keep command order.
+  function automatic void answer_command(cmd_t c, logic [24:0] tag, logic write);
+    /*verilator no_inline_task*/
+    upd_t u;
+    if (slc_cmd_upd_delay[INDEX] == 0 && held_cmd_q.size() == 0) begin
+      push_oth(c.set, c.way, tag, ST_I, write, KIND_CMD);
+      return;
+    end
+    u.set = c.set; u.way = c.way; u.tag = tag; u.state = ST_I; u.write = write;
+    u.kind = 2'(KIND_CMD); u.ticket = '0; u.is_fill = 0; u.fill_seq = 0;
+    u.due = c.taken + slc_cmd_upd_delay[INDEX];
+    held_cmd_q.push_back(u);
+  endfunction
+
   function automatic bit run_command(ref cmd_t c);
     /*verilator no_inline_task*/
     logic [1:0] st;
@@ -270,7 +291,7 @@ module l2pc_slice_model #(
       foreach (mems[i])  if (mems[i].seq <= c.seq_limit)  return 0;
       if (c.ready_at < 0) c.ready_at = now + slc_drain_delay[INDEX];
       if (now < c.ready_at) return 0;
-      push_oth(c.set, c.way, c.tag, ST_I, 1'b0, KIND_CMD);
+      answer_command(c, c.tag, 1'b0);
       slice_drain_answer_cycle[INDEX] = now;
       return 1;
     end
@@ -278,14 +299,14 @@ module l2pc_slice_model #(
     if (c.force_) begin
       if (st == ST_M) void'(add_mem_write());
       slice_st[INDEX][c.set][c.way] = ST_I;
-      push_oth(c.set, c.way, slice_tag[INDEX][c.set][c.way], ST_I, 1'b1, KIND_CMD);
+      answer_command(c, slice_tag[INDEX][c.set][c.way], 1'b1);
     end else if (st != ST_I && slice_tag[INDEX][c.set][c.way] == c.tag) begin
       if (st == ST_M) void'(add_mem_write());
       st = ST_I;
       slice_st[INDEX][c.set][c.way] = st;
-      push_oth(c.set, c.way, c.tag, st, 1'b1, KIND_CMD);
+      answer_command(c, c.tag, 1'b1);
     end else begin
-      push_oth(c.set, c.way, c.tag, ST_I, 1'b0, KIND_CMD);
+      answer_command(c, c.tag, 1'b0);
     end
     return 1;
   endfunction
@@ -307,7 +328,7 @@ module l2pc_slice_model #(
 
     if (!rst_n || gated) begin
       if (!cleared) begin
-        if (rst_n && (fills.size() != 0 || mems.size() != 0 || cmds.size() != 0 ||
+        if (rst_n && (fills.size() != 0 || mems.size() != 0 || cmds.size() != 0 || held_cmd_q.size() != 0 ||
                       req_q.size() != 0 || oth_q.size() != 0 || upd_valid))
           fail($sformatf("slice %0d powered down with work outstanding", INDEX));
         clear_all();
@@ -337,6 +358,7 @@ module l2pc_slice_model #(
       if (wb_valid && wb_ready) begin
         c.set = wb_set; c.way = wb_way; c.tag = wb_tag; c.force_ = wb_force;
         c.drain = wb_drain; c.due = now + slc_cmd_delay[INDEX]; c.seq_limit = seq; c.ready_at = -1;
+        c.taken = now;
         cmds.push_back(c);
       end
 
@@ -361,6 +383,9 @@ module l2pc_slice_model #(
         if (run_command(c)) void'(cmds.pop_front());
         else cmds[0] = c;
       end
+
+      // delayed CMD answers
+      while (held_cmd_q.size() > 0 && held_cmd_q[0].due <= now) oth_q.push_back(held_cmd_q.pop_front());
 
       // present the next update, requests first. A slice that holds its
       // updates takes no request, since a REQ update is due within two cycles.
@@ -390,7 +415,7 @@ module l2pc_slice_model #(
       req_ready <= roll(slc_req_ready_pct[INDEX]) && (req_q.size() == 0) && !slc_upd_hold[INDEX];
       snp_ready <= !slc_snp_hold[INDEX] && roll(slc_snp_ready_pct[INDEX]);
       wb_ready  <= !slc_wb_hold[INDEX] && roll(slc_wb_ready_pct[INDEX]) && (cmds.size() < 4);
-      slice_idle[INDEX] = (fills.size() == 0 && mems.size() == 0 && cmds.size() == 0 &&
+      slice_idle[INDEX] = (fills.size() == 0 && mems.size() == 0 && cmds.size() == 0 && held_cmd_q.size() == 0 &&
                            req_q.size() == 0 && oth_q.size() == 0 && !loaded);
     end
   end

@@ -1016,6 +1016,7 @@ module l2pc_tb;
   int slc_forwards [8];
   int slc_main_updates [8];
   int slc_snp_answers [8];
+  int slc_cmd_writes [8];
   int slc_fill_cycle [8];
   logic [3:0]  slc_forward_type [8];
   logic [2:0]  slc_forward_way [8];
@@ -1047,6 +1048,7 @@ module l2pc_tb;
       slc_forwards[n] = 0;
       slc_main_updates[n] = 0;
       slc_snp_answers[n] = 0;
+      slc_cmd_writes[n] = 0;
       slc_fill_cycle[n] = -1;
     end
   end
@@ -1079,6 +1081,7 @@ module l2pc_tb;
       if (seen_slc_upd_valid[n] === 1'b1 && seen_slc_upd_ready[n]) begin
         if (seen_slc_upd_kind[n] != 2'(KIND_CMD)) slc_main_updates[n]++;
         if (seen_slc_upd_kind[n] == 2'(KIND_SNP)) slc_snp_answers[n]++;
+        if (seen_slc_upd_kind[n] == 2'(KIND_CMD) && seen_slc_upd_write[n]) slc_cmd_writes[n]++;
         if (seen_slc_upd_kind[n] == 2'(KIND_FILL)) slc_fill_cycle[n] = cycle;
       end
     end
@@ -1394,6 +1397,74 @@ module l2pc_tb;
         fail($sformatf("walk, %s: second snoop answered %05b after the first got %05b, expected 00000 or 01001",
                        what, late, early));
       wait_move_done();
+    end
+
+    // The same two snoops where the slice's SNP update cannot be matched to the CMD answer
+    // by its own fields. In the first pair of rounds the update that writes nothing names
+    // another set and way. In the second the slice invalidates the line at once but presents
+    // its CMD updates 60 cycles after each command, so the SNP update comes first.
+    $display("walk: the same two snoops with SNP updates naming another way, then with CMD updates held by the slice");
+    for (int i = 0; i < 4; i++) begin
+      int          b, p, t0, key, answers, forwards, cmd_writes;
+      bit          held;
+      logic [32:0] x;
+      logic [4:0]  early, late;
+      string       what;
+      held = i >= 2;
+      b = 58 + i;
+      p = b % 8;
+      x = make_line(b, 0, 90 + i);
+      what = {held ? "held CMD update, " : "SNP update naming another way, ",
+              (i % 2) ? "ReadShared then ReadShared" : "ReadUnique then ReadShared"};
+      push_req(0, x, OP_WRITE);
+      push_req(1, make_line(b, 255, 100 + i), OP_WRITE);
+      wait_quiet();
+      if (slice_state_of(p, x) != ST_M) fail($sformatf("walk, %s: setup line not in M", what));
+      slc_snp_scramble[p] = !held;
+      slc_cmd_upd_delay[p] = held ? 60 : 0;
+      clear_wb_monitor();
+      nexts[b] = (p + 2) % 8;
+      start_move(nexts);
+
+      // The first snoop goes once the partition holds the line's CMD answer or, when the
+      // slice holds that answer back, once the slice has taken the command.
+      t0 = cycle;
+      if (held) wait_commands(p, 1, 3000);
+      else begin
+        while (!(seen_slc_upd_valid[p] === 1'b1 && seen_slc_upd_ready[p] && seen_slc_upd_kind[p] == 2'(KIND_CMD) &&
+                 seen_slc_upd_write[p] && seen_slc_upd_set[p] == 8'd0) && cycle - t0 < 3000) @(posedge core_clk);
+        if (cycle - t0 >= 3000) fail($sformatf("walk, %s: no CMD answer for set 0 of slice %0d", what, p));
+      end
+      answers = slc_snp_answers[p];
+      forwards = slc_forwards[p];
+      cmd_writes = slc_cmd_writes[p];
+      key = push_snoop(0, x, (i % 2) ? SNP_READ_SHARED : SNP_READ_UNIQUE);
+      wait_snoop(key, early, lat);
+      if (early !== ((i % 2) ? 5'b11101 : 5'b10101))
+        fail($sformatf("walk, %s: first snoop answered %05b, expected %05b from the old entry in M", what, early,
+                       (i % 2) ? 5'b11101 : 5'b10101));
+      t0 = cycle;
+      while (slc_snp_answers[p] == answers && cycle - t0 < 200) @(posedge core_clk);
+      if (slc_forwards[p] - forwards != 1)
+        fail($sformatf("walk, %s: %0d forwards to slice %0d for the first snoop", what, slc_forwards[p] - forwards, p));
+      if (slc_snp_answers[p] == answers) fail($sformatf("walk, %s: the first snoop's forward was never answered", what));
+
+      // The second snoop leaves room for the first one's data, as the interconnect would.
+      cycles(6);
+      key = push_snoop(1, x, SNP_READ_SHARED);
+      wait_snoop(key, late, lat);
+      note($sformatf("walk, %s: answered %05b, then %05b", what, early, late));
+      if (wb_count[p] != 1) fail($sformatf("walk, %s: the walk reached set 255 before the second snoop was answered", what));
+      if (held && slc_cmd_writes[p] != cmd_writes)
+        fail($sformatf("walk, %s: the CMD update came before the second snoop was answered", what));
+      if (i % 2 == 0 && late !== 5'b00000)
+        fail($sformatf("walk, %s: second snoop answered %05b, expected 00000", what, late));
+      if (i % 2 == 1 && late !== 5'b00000 && late !== 5'b01001)
+        fail($sformatf("walk, %s: second snoop answered %05b after the first got %05b, expected 00000 or 01001",
+                       what, late, early));
+      wait_move_done();
+      slc_snp_scramble[p] = 0;
+      slc_cmd_upd_delay[p] = 0;
     end
     finish_test();
   endtask

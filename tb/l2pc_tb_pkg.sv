@@ -158,6 +158,8 @@ package l2pc_tb_pkg;
   bit  slc_fill_hold     [8] = '{default: 0};
   int  slc_fill_release  [8] = '{default: -1};   // held fills go from this cycle on
   bit  slc_upd_hold      [8] = '{default: 0};
+  bit  slc_snp_scramble  [8] = '{default: 0};   // SNP nops name another set and way
+  int  slc_cmd_upd_delay [8] = '{default: 0};   // CMD updates wait this long from the command
   int  slc_read_shared_pct    = 25;
 
   // power controller
