@@ -1197,7 +1197,7 @@ module l2pc_tb;
     logic [32:0] first [8], late [8], fresh [8];
     logic [4:0]  resp;
     $display("walk: partition 0 walks for bucket 0 with moving lines in sets 0 and 255 (figure), then in every set and all of set 255 (dense count); commands, drains, rebind");
-    watchdog_cycles = 15000;
+    watchdog_cycles = 30000;
     init_bench();
     wait_ready(8'hFF);
     reset_binding_array(nexts);
@@ -1465,6 +1465,94 @@ module l2pc_tb;
       wait_move_done();
       slc_snp_scramble[p] = 0;
       slc_cmd_upd_delay[p] = 0;
+    end
+
+    // Two dirty lines of a moving bucket share set 0, so two commands are outstanding when the
+    // slice answers the forward of the first snoop with an update that writes nothing. Buckets
+    // 48 to 55 rotate by one slice a round, so every partition loses one bucket and lists exactly
+    // one forward a round, and in eight rounds that forward takes every slot of every list.
+    // The slices hold their CMD updates 100 cycles, which covers both snoops of all eight
+    // partitions and still ends well before the walk reaches set 255.
+    $display("walk: two CMD updates held by every slice while a snoop's forward waits, in every slot of every list");
+    for (int r = 0; r < 8; r++) begin
+      int          t0, done, elapsed;
+      int          owner [8], key [8], answers [8], forwards [8], cmd_writes [8];
+      logic [32:0] x [8];
+      logic [4:0]  early [8], late [8];
+      string       codes;
+
+      // two lines in M in set 0 and one in set 255 at the current owner
+      for (int i = 0; i < 8; i++) begin
+        owner[i] = nexts[48 + i];
+        x[i] = make_line(48 + i, 0, 2000 + 8 * r + i);
+        push_req(i % 4, make_line(48 + i, 0, 3000 + 8 * r + i), OP_WRITE);
+        push_req((i + 1) % 4, x[i], OP_WRITE);
+        push_req((i + 2) % 4, make_line(48 + i, 255, 4000 + 8 * r + i), OP_WRITE);
+      end
+      wait_quiet();
+      for (int i = 0; i < 8; i++) begin
+        if (slice_state_of(owner[i], x[i]) != ST_M ||
+            slice_state_of(owner[i], make_line(48 + i, 0, 3000 + 8 * r + i)) != ST_M)
+          fail($sformatf("walk, round %0d: setup lines of bucket %0d not in M at slice %0d", r, 48 + i, owner[i]));
+        slc_cmd_upd_delay[owner[i]] = 100;
+        nexts[48 + i] = (owner[i] + 1) % 8;
+      end
+      clear_wb_monitor();
+      start_move(nexts);
+      for (int n = 0; n < 8; n++) wait_commands(n, 2, 3000);
+
+      // first snoops on port 0
+      for (int i = 0; i < 8; i++) begin
+        answers[i]    = slc_snp_answers[owner[i]];
+        forwards[i]   = slc_forwards[owner[i]];
+        cmd_writes[i] = slc_cmd_writes[owner[i]];
+        key[i] = push_snoop(0, x[i], SNP_READ_UNIQUE);
+      end
+      for (int i = 0; i < 8; i++) begin
+        wait_snoop(key[i], early[i], lat);
+        if (early[i] !== 5'b10101)
+          fail($sformatf("walk, round %0d: ReadUnique to slice %0d answered %05b, expected 10101 from the old entry in M",
+                         r, owner[i], early[i]));
+      end
+      t0 = cycle;
+      do begin
+        @(posedge core_clk);
+        done = 0;
+        for (int i = 0; i < 8; i++) if (slc_snp_answers[owner[i]] != answers[i]) done++;
+      end while (done < 8 && cycle - t0 < 200);
+      for (int i = 0; i < 8; i++) begin
+        if (slc_forwards[owner[i]] - forwards[i] != 1)
+          fail($sformatf("walk, round %0d: %0d forwards to slice %0d for the first snoop", r,
+                         slc_forwards[owner[i]] - forwards[i], owner[i]));
+        if (slc_snp_answers[owner[i]] == answers[i])
+          fail($sformatf("walk, round %0d: the forward to slice %0d was never answered", r, owner[i]));
+      end
+
+      // second snoops on port 1, after room for the data
+      cycles(6);
+      for (int i = 0; i < 8; i++) key[i] = push_snoop(1, x[i], SNP_READ_SHARED);
+      for (int i = 0; i < 8; i++) wait_snoop(key[i], late[i], lat);
+      elapsed = 0;
+      for (int n = 0; n < 8; n++) if (cycle - wb_first[n] > elapsed) elapsed = cycle - wb_first[n];
+      for (int i = 0; i < 8; i++) begin
+        if (wb_count[owner[i]] != 2)
+          fail($sformatf("walk, round %0d: slice %0d had %0d commands before the second snoops were answered, expected 2",
+                         r, owner[i], wb_count[owner[i]]));
+        if (slc_cmd_writes[owner[i]] != cmd_writes[i])
+          fail($sformatf("walk, round %0d: a CMD update of slice %0d came before the second snoop was answered", r, owner[i]));
+        if (late[i] !== 5'b00000)
+          fail($sformatf("walk, round %0d: ReadShared to slice %0d answered %05b after the ReadUnique, expected 00000",
+                         r, owner[i], late[i]));
+      end
+
+      // codes listed by slice
+      codes = "";
+      for (int n = 0; n < 8; n++)
+        for (int i = 0; i < 8; i++) if (owner[i] == n) codes = {codes, $sformatf(" %05b", late[i])};
+      note($sformatf("walk, round %0d: ReadShared after ReadUnique answered%s, %0d cycles after the first command",
+                     r, codes, elapsed));
+      wait_move_done();
+      for (int n = 0; n < 8; n++) slc_cmd_upd_delay[n] = 0;
     end
     finish_test();
   endtask
