@@ -1,5 +1,5 @@
 ===========================================
-Five port defects after RTL freeze
+Port defects after RTL freeze
 ===========================================
 
 1 Defects and repairs
@@ -10,7 +10,9 @@ Five cases, each legal input by the documents, failed on the RTL of commit
 has a test in the project's testbench that fails on the old RTL and passes
 on the new one. The bench ran on three trees for this: the old RTL, the old
 partition with the new top, and the new partition with the old top. Each
-test fails only on the tree that lacks its own repair.
+test fails only on the tree that lacks its own repair. A sixth case, a
+gap in the repair of the second, was found on the mended RTL and mended in
+the same pass (defect 6).
 
 ==  ========================================  =====================  ==========================================================================
 #   Defect                                    Repair                 Test, and its failure on 4088ccb
@@ -24,6 +26,9 @@ test fails only on the tree that lacks its own repair.
 4   Undefined snoop codes forwarded           ``l2pc_snoop_resp``    ``latency``: ``forward carried slc0_snp_type 0100, expected 0000``
 5   COMMAND 0x03 started a move               ``l2pc_sequencer``     ``regs``: ``COMMAND 00000003 with both start bits, STATUS: register 004
                                                                      read ff000001, expected 00000000``
+6   Second snoop passed a line the walker     ``l2pc_update``,       ``walk``, SNP update naming another way and held CMD update: ``walk,
+    had invalidated, with a SNP update that   ``l2pc_snoop_resp``    held CMD update, ReadUnique then ReadShared: second snoop answered
+    names another way or comes first                                 11101, expected 00000`` (on ed723d7)
 ==  ========================================  =====================  ==========================================================================
 
 Defect 1. The update FIFOs are compared with the set in P1 and the match is
@@ -36,9 +41,10 @@ overriding only for writes accepted at or after its P3 edge.
 Defect 2. A lone CMD answer (``write`` = 1, state I) waits while the walker
 reads the other sets. An SNP update with ``write`` = 0 for the same way used
 to leave its FIFO at once, its forward left the list three cycles later,
-and a second snoop read the unwritten old entry. Such an SNP update now
-waits behind the older CMD answer, as a writing one did, so the forward
-overrides the entry until the invalidate is written.
+and a second snoop read the unwritten old entry. Commit 5457059 made such an
+SNP update wait behind an older CMD answer to its set and way, as a writing
+one did. That was not enough (defect 6), and the repair of defect 6 took its
+place.
 
 Defect 3. The partitions take a core reset three cycles after the top, so
 their credits, retires and responses from before it reached the top after a
@@ -51,23 +57,66 @@ returns, and the core side of the crossing stays in reset until that copy
 falls. The ERROR window after ``core_rst_n`` rises is now at most eight
 ``fab_clk`` cycles (interface 9).
 
+Defect 6 came up after the partition of the first five repairs had been laid
+out (run ``part_defects2``) and was mended in commit 8fd9a68, with its tests
+in commit 5a11cd1. The repair of defect 2 compared the SNP update's own set
+and way with the CMD answers already queued. An update with ``write`` = 0
+carries no set or way that counts (interface 4.1), and the slice may present
+a CMD answer after the SNP update (interface Table 12). In either case the
+forward left the list before the invalidate was in the array. The partition
+now counts the commands sent to the slice whose CMD answers have not left
+their FIFO. A SNP update with ``write`` = 0 hands that count to the forward
+that it answers, the forward list counts it down as CMD answers are
+written, and entries leave in order once both the update and the count are
+done. CMD answers pass the walker while a forward waits, and the SNP update
+no longer waits in the main FIFO.
+
+=====================================================  ===========  ===========
+Round of ``walk`` (second snoop is a ReadShared)        ed723d7      8fd9a68
+=====================================================  ===========  ===========
+SNP update naming another way, ReadUnique first         11101        00000
+SNP update naming another way, ReadShared first         11101        00000
+CMD update held 60 cycles, ReadUnique first             11101        00000
+CMD update held 60 cycles, ReadShared first             11101        01001
+=====================================================  ===========  ===========
+
+With the CMD update held and a ReadShared first, the second snoop is
+answered from the listed forward's next state S (01001), as specification
+4.3 states, since the invalid entry is not yet in the array. The rounds
+failed in the same way with seeds 2, 3 and 11 on ed723d7 and passed with
+seeds 1, 2 and 3 on 8fd9a68.
+
 2 Function sign-off
 ===================
 
-``signoff run --only lock,design,bench,mutants,coverage`` at each level on
-the RTL and bench of commit d800d21 (runs ``part_func2`` and ``top_func``
-of this pass):
+``signoff run --only lock,design,bench,mutants,coverage`` at each level,
+first on the RTL and bench of commit d800d21 (runs ``part_func2`` and
+``top_func``) and then on those of commit 681aed9, with the repair of
+defect 6 (runs ``part_func4`` and ``top_func4``, signoff 1.6d, ``-j 3`` and
+``-j 5`` beside the layouts):
 
-==========================  ======================  ======================
-Figure                      Partition               Top
-==========================  ======================  ======================
-Bench                       15 of 15                16 of 16
-Lines, branches             99.65%, 98.82%          99.62%, 98.51%
-Mutants, main draw          29 of 30                29 of 30
-Mutants, control draw       20 of 20                20 of 20
-Snoop latency, walk         10, 256                 10, 256
-Requests a cycle            2.73                    2.73
-==========================  ======================  ======================
+==========================  ===============  ===============  ===============  ===============
+Figure                      Partition        Top              Partition        Top
+                            d800d21          d800d21          681aed9          681aed9
+==========================  ===============  ===============  ===============  ===============
+Bench                       15 of 15         16 of 16         15 of 15         16 of 16
+Lines, branches             99.65%, 98.82%   99.62%, 98.51%   99.67%, 98.88%   99.63%, 98.56%
+Mutants, main draw          29 of 30         29 of 30         29 of 30         29 of 30
+Mutants, control draw       20 of 20         20 of 20         20 of 20         20 of 20
+Snoop latency, walk         10, 256          10, 256          10, 256          10, 256
+Requests a cycle            2.73             2.73             2.73             2.73
+==========================  ===============  ===============  ===============  ===============
+
+On commit 5a11cd1 (the repair of defect 6 with its first tests) the top's
+draw left a new survivor, mutant 1: bit 1 of one forward-list slot's
+command count inverted in its decrement (partition 4, slot 5). The tests
+had only ever left a count of 0 or 1 to wait for. Commit 681aed9 adds
+rounds in which two commands are outstanding when the forward is answered,
+with the forward taking every slot of every list over eight rounds. With
+the mutant applied by hand to a copy of the RTL, round 2 fails: ``walk,
+round 2: ReadShared to slice 4 answered 11101 after the ReadUnique,
+expected 00000``. The survivors of 681aed9 are partition 14 and top 28,
+the same as on d800d21 (below).
 
 The mended RTL changed the draws, and five new survivors came up. Each was
 applied by hand to a copy of the RTL and given a test, except one:
