@@ -333,9 +333,20 @@ if {$resume} {
     puts "ROUTE_ECO: guides of $mapped renamed nets mapped"
   }
   source $::env(FASTROUTE_TCL)
-  route_eco_guides
-  read_guides $::env(RESULTS_DIR)/route_eco.guide
+  if {$mode eq "full"} {
+    route_eco_guides
+    read_guides $::env(RESULTS_DIR)/route_eco.guide
+  }
   remove_fillers
+
+  # The route stage's guides predate the ECO stage's new and moved cells, so
+  # in the round on the ECO's result they missed the pins of moved port
+  # buffers (EST-0026), and the setup repair stopped when it rebuffered such
+  # a net (RSZ-0074 on u_link.lane_dn[104], run part_defects3). That round
+  # therefore starts from a global route of the whole block as it now stands.
+  if {$mode eq "incremental"} {
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco_start.rpt
+  }
   global_route -start_incremental
 
   # Clock leaves
