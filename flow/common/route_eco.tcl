@@ -333,19 +333,9 @@ if {$resume} {
     puts "ROUTE_ECO: guides of $mapped renamed nets mapped"
   }
   source $::env(FASTROUTE_TCL)
-  if {$mode eq "full"} {
-    route_eco_guides
-    read_guides $::env(RESULTS_DIR)/route_eco.guide
-  }
+  route_eco_guides
+  read_guides $::env(RESULTS_DIR)/route_eco.guide
   remove_fillers
-
-  # The route stage's guides predate the ECO stage's new and moved cells,
-  # and in the round on the ECO's result they missed the pins of moved port
-  # buffers (EST-0026, run part_defects3). That round therefore starts from
-  # a global route of the whole block as it now stands.
-  if {$mode eq "incremental"} {
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco_start.rpt
-  }
   global_route -start_incremental
 
   # Clock leaves
@@ -423,10 +413,9 @@ if {$resume} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   route_eco_figures "after repair_design"
   # In the round on the ECO's result the setup repair keeps to sizing and
-  # threshold moves. Its rebuffering stopped the stage with RSZ-0074 on the
-  # down lane's register outputs (u_link.lane_dn[104] and, from a fresh
-  # global route, lane_dn[69], run part_defects3), which the global routes
-  # give a tree to one of their two pins.
+  # threshold moves. Its rebuffering stopped the stage with RSZ-0074 on a
+  # down-lane register output (u_link.lane_dn[104], run part_defects3),
+  # whose global route reached one of its two pins.
   set setup_moves [expr {$mode eq "incremental" ? "-skip_buffering" : ""}]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_moves -verbose
   route_eco_figures "after repair_timing -setup"
