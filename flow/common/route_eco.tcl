@@ -412,11 +412,13 @@ if {$resume} {
 
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   route_eco_figures "after repair_design"
-  # In the round on the ECO's result the setup repair keeps to sizing and
-  # threshold moves. Its rebuffering stopped the stage with RSZ-0074 on a
-  # down-lane register output (u_link.lane_dn[104], run part_defects3),
-  # whose global route reached one of its two pins.
-  set setup_moves [expr {$mode eq "incremental" ? "-skip_buffering" : ""}]
+  # In the round on the ECO's result the setup repair keeps to sizing,
+  # threshold, pin-swap and clone moves. The global routes of the moved port
+  # buffers' nets are incomplete there (EST-0026), and the moves that build
+  # buffer trees from them failed on such nets: rebuffering stopped with
+  # RSZ-0074 on u_link.lane_dn[104] and buffer removal crashed in
+  # stitchTrees (run part_defects3).
+  set setup_moves [expr {$mode eq "incremental" ? {-skip_buffering -skip_buffer_removal} : {}}]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_moves -verbose
   route_eco_figures "after repair_timing -setup"
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
