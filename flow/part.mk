@@ -168,9 +168,13 @@ $(PART_STAMPS)/eco.%: $(PART_STAMPS)/route.$(PART_ROUTE_KEY)
 # 5_route_eco.odb) therefore gets threshold swaps against its own
 # extraction, then a second round of repairs on those wires, routed among
 # the kept wires (ECO_DRT_MODE=incremental), and swaps once more on that
-# result (kept as 5_route_eco2.odb) before the final report.
+# result (kept as 5_route_eco2.odb) before the final report. Kept wires
+# within 1 um of a new, moved or resized cell stay open to the router: with
+# none (ECO_FIX_HALO 0), that route stayed at 295 violations, 148 of them
+# shorts, beside the moved port buffers at the west edge (run
+# part_defects3).
 PART_ECO2_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
-                    ECO_DRT_MODE=incremental
+                    ECO_DRT_MODE=incremental ECO_FIX_HALO=1
 $(PART_STAMPS)/final.%: $(PART_STAMPS)/eco.$(PART_ECO_KEY)
 	rm -f $(PART_STAMPS)/final.* $(PART_STAMPS)/abstract.*
 	$(call part_swaps,5_6_eco,ECO_SOURCE=5_route_eco.odb ECO_SWAPS=5_eco_swaps_route.txt)
