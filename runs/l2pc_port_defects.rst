@@ -151,9 +151,11 @@ now leave a core reset through two flops as the block does.
 3 Layout
 ========
 
-Both levels were laid out again from the RTL of commit 5457059 (the RTL
-has not changed since) with the flow of commit 4088ccb, on 7 threads each
-side by side.
+3.1 RTL of commit 5457059
+-------------------------
+
+Both levels were laid out again from the RTL of commit 5457059 with the
+flow of commit 4088ccb, on 7 threads each side by side.
 
 Run ``part_defects1`` (``make part-tree-views``, then ``make
 part-abstract``, PART_CORES 7):
@@ -240,6 +242,68 @@ repairs, with 11 slew misses, and was in its full route when this record
 was written; the top's sign-off and the own checks on the final netlists
 have not run on the mended RTL.
 
+3.2 RTL of commit 8fd9a68
+-------------------------
+
+After defect 6 both levels were laid out again from the RTL of commit
+8fd9a68 (``make part-tree-views``, then ``make part-abstract`` and ``make
+top-route`` side by side, 7 threads each), as runs ``part_defects3`` and
+``top_defects3``. The stages up to the ECO stage ran with the scripts of
+commit 8d9cc26:
+
+===========================  ===========================================
+Stage                        Result (setup / hold worst slack, estimate)
+===========================  ===========================================
+Synthesis to tree views      12 min; tree -29.2 / -53.2 ps before
+                             repair, -5.7 / +10.0 ps after, 31,349 cells
+Global route                 -9.3 / +8.1 ps, 31,702 cells
+Detailed route               0 violations, about 1 h 5 min
+ECO stage                    extracted -9.2 / +5.2 ps; 35 SLVT swaps to
+                             -3.4 ps; repairs to +2.7 / +2.7 ps; full
+                             route to 0 violations in about 1 h 10 min
+Final stage, swaps           extracted -52.7 / +7.4 ps on the ECO's full
+                             route; 51 SLVT swaps to -23.4 ps (TNS -70.1)
+===========================  ===========================================
+
+The final stage's second round of repairs stopped four times:
+
+1. With the scripts of commit 8d9cc26, the setup repair stopped with
+   RSZ-0074 (``Failed to build tree from global routes for pin
+   'u_link.lane_dn\[104\]$_DFF_P_/QN' ... found route to 1 pins, expected
+   2``) while it rebuffered a down-lane register output, after EST-0026
+   warnings on the nets of moved port buffers.
+2. With a global route of the whole block in place of the route stage's
+   guides (commit cae7864), the EST-0026 warnings went, and the repair
+   stopped with RSZ-0074 again on ``u_link.lane_dn[69]``. Without
+   rebuffering in that round (commit e3c2169) the estimate reached +3.5 /
+   +7.4 ps, with 14 new, 16 resized and 26 moved cells, but the
+   incremental detailed route from the new guides stayed at 226
+   violations through its iterations and left nets open (``the design has
+   unrouted nets after pass 1``).
+3. With the route stage's guides again (commit 56f2a1c), the setup repair
+   crashed (signal 11) in buffer removal, in ``Resizer::stitchTrees``,
+   which builds buffer trees from the same incomplete global routes.
+4. Without rebuffering or buffer removal (commit 7821dd4), the estimate
+   was +3.5 / +7.4 ps again. Twelve new nets had no guide and got one
+   from the whole-block global route of commit 8d9cc26, and the
+   incremental detailed route stayed at 295 violations (148 shorts, 86
+   end-of-line keep-outs, 25 spacing, 19 cut spacing) beside the moved
+   port buffers at the west edge, among kept wires written FIXED, and
+   left nets open.
+
+The fifth try (commit 0be9249) leaves kept wires within 1 um of a new,
+moved or resized cell open to the router (``ECO_FIX_HALO=1``), and was
+running when this record was written.
+
+Each time, the ECO stage's database was kept: that stage routes in full
+mode, which none of these changes touches, so its stamp was carried
+over to the new key by hand, and ``make`` from the committed files takes
+the same path.
+
+Run ``top_defects3`` (``make top-route`` on the tree views of
+``part_defects3``): tree -8.8 / +10.0 ps, global route -2.0 / -5.1 ps,
+detailed route to 0 violations in 2 h 40 min beside the partition.
+
 4 Not done or not checked
 =========================
 
@@ -254,8 +318,17 @@ have not run on the mended RTL.
   is visible only at the partition's own ports.
 * Undefined snoop codes at the partition's own ``dn_snp_type`` are tested
   only through the top, since the bench has no partition-level harness.
-* The top of the mended RTL has not reached its sign-off (section 3), so
-  its crossing entry for the reset handshake, its ``port_buffers`` row and
-  the own checks on the final netlists (scan shift, BIST, flat timing,
-  level report, IR drop) have not run on it.
-* The partition's five output setup misses of section 3 stand open.
+* Neither level of the RTL of commit 8fd9a68 has reached its sign-off
+  (section 3.2). The partition's final stage was running again, and the
+  top's ECO and final stages wait for its views. So the top's crossing
+  entry for the reset handshake, its ``port_buffers`` row and the own
+  checks on the final netlists (scan shift, BIST, flat timing, level
+  report, IR drop) have not run on any of the mended RTL.
+* The partition's five output setup misses of run ``part_defects2``
+  (section 3.1) stand open; whether they come back in ``part_defects3`` is
+  not known yet.
+* With the CMD update held and a ReadShared first, the second snoop is
+  answered 01001 from the listed forward, not 00000 (section 1, defect 6).
+  The wait of a forward covers every earlier command, not only those to
+  its set and way, and the message model, with one update queue, does not
+  exercise it.

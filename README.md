@@ -12,11 +12,11 @@ can be power-gated. The design has two levels: the slice partition
 
 ![Routed partition l2pc_part](doc/images/l2pc_part_routed.png)
 
-The routed slice partition (run `part_defects2`, drawn by the
-partition's half of `make pictures`): eight tag macros in mirrored pairs
-along the south edge, flops in blue, logic to the north and toward the
-inner (east) edge. The routed strip (run `top_final_spine3`, of the RTL
-before the port repairs) is in `doc/images/l2pc_top_routed.png`, and the
+The routed slice partition (run `part_defects2`, of the RTL of commit
+5457059, drawn by the partition's half of `make pictures`): eight tag
+macros in mirrored pairs along the south edge, flops in blue, logic to the
+north and toward the inner (east) edge. The routed strip (run
+`top_final_spine3`, of the RTL before the port repairs) is in `doc/images/l2pc_top_routed.png`, and the
 drop maps of both levels at 1.25 times the workload's power, from `make
 ir-drop` on the layouts of runs `part_eco_full1` and `top_final_spine3`,
 in `doc/images/l2pc_part_drop.png` and `doc/images/l2pc_top_drop.png`.
@@ -25,19 +25,20 @@ in `doc/images/l2pc_part_drop.png` and `doc/images/l2pc_top_drop.png`.
 
 The table gives the specification's targets against the latest measured
 figures. Each names the run in `runs/runs.csv`, the sign-off run or the own
-check that made it. The partition's layout figures come from run `part_defects2`
-(the RTL of commit 5457059, the mended RTL, and the scripts of commit
+check that made it. The RTL of record is that of commit 8fd9a68, which
+holds the six port repairs. Its function figures (snoop latency, walk,
+requests, mutants, coverage) come from the function sign-off runs of
+commit 681aed9 (RTL of 8fd9a68 and the bench with every test of the
+repairs), recorded in `runs/l2pc_port_defects.rst`. Its layouts had not
+ended when this README was written (section Status), so the layout
+figures are older. The partition's come from run `part_defects2` (the RTL
+of commit 5457059, with the first five repairs, and the scripts of commit
 8d9cc26) and its sign-off run, recorded in `runs/signoff.csv`. The top's
 come from run `top_final_spine3`, of the RTL of commit 4088ccb before the
-five port repairs and of the scripts of commit 410c985, and its sign-off
-run; the top of the mended RTL is routed (run `top_defects2`) and its ECO
-and final stages had not ended when this README was written (section
-Status). The own checks' figures (scan shift, BIST, flat timing, level
-report, IR drop) are those of the layouts of runs `part_eco_full1` and
-`top_final_spine3`, of the RTL before the repairs. The function figures
-(snoop latency, walk, requests, mutants, coverage) are of the mended RTL
-and its bench, commit d800d21, from the function sign-off runs of
-`runs/l2pc_port_defects.rst`. The tag macro's view is typical-only with a
+port repairs and of the scripts of commit 410c985, and its sign-off run.
+The own checks' figures (scan shift, BIST, flat timing, level report, IR
+drop) are those of the layouts of runs `part_eco_full1` and
+`top_final_spine3`, of the RTL before the repairs. The tag macro's view is typical-only with a
 10% derate, so every path through it is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -53,8 +54,8 @@ and its bench, commit d800d21, from the function sign-off runs of
 | Partition clock pins at the top | one arrival (Table 3) | 353.2 to 366.9 ps at SS, 219.4 to 247.8 ps at FF (flow's final report) | `top_final_spine3` |
 | Layers | partition to M6, top to M7, M8 and M9 for supply | routing, DRC and LVS clean at both levels | `signoff` runs of `part_defects2` and `top_final_spine3` |
 | Static IR drop | 3% per rail at 1.25 times peak power | VDD 1.615%, VSS 1.779% (partition 0.440% and 0.363%, top 1.175% and 1.416%) | `make ir-drop` on these layouts |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | function `signoff` runs of commit d800d21 |
-| Line and branch coverage | 90% each | partition 99.7% and 98.8%; top 99.6% and 98.5% | function `signoff` runs of commit d800d21 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | function `signoff` runs of commit 681aed9 |
+| Line and branch coverage | 90% each | partition 99.7% and 98.9%; top 99.6% and 98.6% | function `signoff` runs of commit 681aed9 |
 | Scan chains | four per partition, four at the top | all 36 shift, 37,872 flops; BIST passes on the final netlists | `make scan-shift`, `make bist-gates` on these layouts |
 | Partition registers against the top's | within Table 3's allowance | -4.9 to +8.9 ps at SS, -5.3 to +24.9 ps at FF (routed, flat) | `make flat-timing` on these layouts |
 | SLVT share | at most 25% of cells at each level | 10.59% (partition 3,103 of 30,152, top 3,911 of 30,239) | `make level-report` |
@@ -66,24 +67,35 @@ The design is **not signed off**, and no release has been made.
 
 Five port defects were found after RTL freeze and mended in one RTL change
 (commit 5457059), each with a test in the bench that fails on the RTL of
-commit 4088ccb (`runs/l2pc_port_defects.rst`). The function sign-off of
-both levels passes on the mended RTL and its bench (commit d800d21). The
-partition was laid out again from the mended RTL (run `part_defects2`,
-after a first run that was stopped with its machine), and its sign-off
-ends in SIGNOFF OPEN with one pending row: setup -14.8 ps at SS on 5 of 624
-outputs of the down lane's register. Every other item passes, the clock
-items and electrical among them. The top was routed on the partition's
-tree views (run `top_defects2`), and its ECO and final stages against the
-partition's final views were running when this pass ended. So the top's
-sign-off and the own checks on final netlists (scan shift, BIST on the
-netlists, flat timing, level report, IR drop) have not run on the mended
-RTL; the figures of those rows come from the layouts of runs
-`part_eco_full1` and `top_final_spine3`, of the RTL before the repairs.
-The layouts of the mended RTL are new runs of the whole flow, ECO stages
-included. The tree holds no ECO script or patch outside the flow, so none
-is left that the new layout does not need.
+commit 4088ccb (`runs/l2pc_port_defects.rst`). The partition of that RTL
+was laid out (run `part_defects2`) and its sign-off ended in SIGNOFF OPEN
+with one pending row. A sixth case then showed that the repair of the
+second defect rested on fields of the SNP update that the interface leaves
+free and on the order of the slice's answers. It was mended in commit
+8fd9a68: a forward answered by an update that writes nothing now stays
+listed until every walker command sent before that update has its CMD
+answer written. Its tests (commits 5a11cd1 and 681aed9) fail on the RTL
+before it, and the function sign-off of both levels passes on commit
+681aed9, with the same survivors as before.
 
-RTL freeze was declared at commit 1dbada7. Two changes followed it, each
+Both levels of the RTL of commit 8fd9a68 are being laid out again (runs
+`part_defects3` and `top_defects3`). The top is routed to zero violations
+on the partition's tree views. The partition's final stage stopped four
+times in its second round of repairs, first on two failures of the
+resizer's buffer moves (RSZ-0074, and a crash in buffer removal) and then
+on an incremental detailed route that stayed at 226 and 295 violations.
+Commits cae7864 to 0be9249 change that round (setup repair without buffer
+moves, kept wires within 1 um of changed cells open to the router), and
+it was running again when this README was written. So neither level of
+the RTL of record has reached its sign-off, the top's ECO and final stages
+wait for the partition's final views, and the own checks on final netlists
+(scan shift, BIST on the netlists, flat timing, level report, IR drop)
+have not run on any of the mended RTL. The layouts of the mended RTL are
+new runs of the whole flow, ECO stages included. The tree holds no ECO
+script or patch outside the flow, so none is left that the new layout
+does not need.
+
+RTL freeze was declared at commit 1dbada7. Three changes followed it, each
 for the reasons its commit and run record give:
 
 - `slc_wb_inv`, a constant 1, left the slice interface at commit 2774505.
@@ -93,6 +105,10 @@ for the reasons its commit and run record give:
   invalidated; a core reset of the minimum length not reaching the
   partitions and the fabric side of the crossing; undefined snoop codes
   forwarded unchanged; COMMAND with both start bits starting a move.
+- The release of a forward answered by a SNP update that writes nothing,
+  commit 8fd9a68, after tests of the bench (commit 5a11cd1) in which a
+  second snoop was answered from the old entry in M when that update named
+  another way or came before the slice's CMD answer.
 
 The outline is fixed and given in the table below and in section 6.1 of
 the specification.
@@ -104,7 +120,7 @@ the specification.
 
 Closed or changed in this pass (`runs/l2pc_port_defects.rst`):
 
-- The five port defects above, with the documents stating the mechanisms
+- The six port defects above, with the documents stating the mechanisms
   as built (specification 2, 4.3, 4.5 and Table 8; interface 9, 11 and
   Table 15; model results R1 and R4).
 - Eleven points of the documents that were false, missing or in
@@ -116,8 +132,11 @@ Closed or changed in this pass (`runs/l2pc_port_defects.rst`):
   commit 74ff31c passed `.ci/run` in 1,253 s (20.9 min), on a machine
   that also ran both levels' layouts on 14 threads, and clean clones of
   commits 46c058e and a7a5470 passed it with 14 of 14 checks.
-- New tests for five mutant survivors of the mended RTL; one more is
-  argued equivalent.
+- New tests for five mutant survivors of the mended RTL and one of the
+  sixth repair (a bit of one forward-list slot's command count); one more
+  is argued equivalent.
+- A clean clone of commit 681aed9 passed `.ci/run` with 14 of 14 checks in
+  about 22 minutes, beside both levels' layouts.
 - The partition's misses of run `part_eco_leaves1` (setup -94.8 ps and
   slew on one rerouted input net, hold -8.1 ps from two sibling clock
   leaves): the final stage's second round of repairs now runs to its end,
@@ -138,11 +157,14 @@ cause:
 
 Open, in the order of the next work:
 
-- The top of the mended RTL: its ECO and final stages on the partition's
-  final views (`make -o part-abstract top-final`, about 2 h), its sign-off
-  (the `tool:` row of `port_buffers` tried again there), and the own
-  checks on both final netlists: `make flat-timing scan-shift bist-gates
-  level-report ir-drop`.
+- Both levels of the RTL of commit 8fd9a68: the partition's final stage
+  and views (`make part-abstract`, which resumes at the final stage), the
+  top's ECO and final stages on those views (`make -o part-abstract
+  top-final`, about 2 h), the sign-off of both levels (the `tool:` row of
+  `port_buffers` tried again there), and the own checks on both final
+  netlists: `make flat-timing scan-shift bist-gates level-report ir-drop`.
+  The pending rows below and the partition's picture are those of runs
+  `part_defects2` and `top_final_spine3` until then.
 - The partition's five output setup misses of the down lane's register.
 - The partition's tree, 255.8 ps against the 85 ps of Table 14. The
   builder hangs every register six or seven `BUFx12` stages behind the
@@ -163,11 +185,19 @@ design:
   interface gives that obligation no time bound.
 - The rule that no snoop goes to a losing partition after the walk cannot be
   seen at the ports, so the bench checks only its outcome at the rebind.
-- Mutant survivors of the function sign-off of commit d800d21
+- Mutant survivors of the function sign-off of commit 681aed9
   (`runs/l2pc_port_defects.rst`, section 2): the partition's BIST address
   select (mutant 14, visible only at the partition's own ports), and at the
   top mutant 28, the first stage of the crossing's request synchronizer,
   argued equivalent from the reset timing of the two sides.
+- A forward answered by a SNP update that writes nothing waits for every
+  walker command sent before that update, not only for those to its set
+  and way, so during a walk with a slow slice it can hold its snoop credit
+  for as long as the slice takes to answer those commands. Until the
+  invalidate is written, a snoop after a ReadShared is answered from the
+  forward's S (01001), not as a miss.
+- The message model keeps one update queue, so it does not exercise the
+  wait of rule R4; the bench's walk test does.
 - A second core reset that starts within about ten cycles of the previous
   one's handshake can, with a slow synchronizer and a transfer starting in
   a one-cycle window, let the core side of the crossing act on a toggle of
