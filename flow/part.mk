@@ -166,15 +166,17 @@ $(PART_STAMPS)/eco.%: $(PART_STAMPS)/route.$(PART_ROUTE_KEY)
 # long input net came out at 491 ps of slew (setup -94.8 ps) and two
 # sibling leaves 52 ps apart (hold -8.1 ps). Its database (kept as
 # 5_route_eco.odb) therefore gets threshold swaps against its own
-# extraction, then a second round of repairs on those wires, routed among
-# the kept wires (ECO_DRT_MODE=incremental), and swaps once more on that
-# result (kept as 5_route_eco2.odb) before the final report. Kept wires
-# within 1 um of a new, moved or resized cell stay open to the router: with
-# none (ECO_FIX_HALO 0), that route stayed at 295 violations, 148 of them
-# shorts, beside the moved port buffers at the west edge (run
-# part_defects3).
+# extraction, then a second round of repairs on those wires, and swaps
+# once more on that result (kept as 5_route_eco2.odb) before the final
+# report. The second round's setup repair keeps to sizing moves, since its
+# buffer moves failed on the incomplete global routes of moved port
+# buffers. It routes the whole block again, as the ECO stage does: among
+# the kept wires (ECO_DRT_MODE=incremental) its route stayed at 226 to 297
+# violations through its iterations, with or without a 1 um halo of open
+# wires around the changed cells (run part_defects3), where in run
+# part_defects2 it had routed 148 nets to zero.
 PART_ECO2_MARGINS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
-                    ECO_DRT_MODE=incremental ECO_FIX_HALO=1
+                    ECO_DRT_MODE=full ECO_SETUP_SIZING_ONLY=1
 $(PART_STAMPS)/final.%: $(PART_STAMPS)/eco.$(PART_ECO_KEY)
 	rm -f $(PART_STAMPS)/final.* $(PART_STAMPS)/abstract.*
 	$(call part_swaps,5_6_eco,ECO_SOURCE=5_route_eco.odb ECO_SWAPS=5_eco_swaps_route.txt)

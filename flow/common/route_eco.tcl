@@ -412,13 +412,14 @@ if {$resume} {
 
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   route_eco_figures "after repair_design"
-  # In the round on the ECO's result the setup repair keeps to sizing,
-  # threshold, pin-swap and clone moves. The global routes of the moved port
-  # buffers' nets are incomplete there (EST-0026), and the moves that build
-  # buffer trees from them failed on such nets: rebuffering stopped with
-  # RSZ-0074 on u_link.lane_dn[104] and buffer removal crashed in
-  # stitchTrees (run part_defects3).
-  set setup_moves [expr {$mode eq "incremental" ? {-skip_buffering -skip_buffer_removal} : {}}]
+  # With ECO_SETUP_SIZING_ONLY set, the setup repair keeps to sizing,
+  # threshold, pin-swap and clone moves. In the round on the ECO's result
+  # the global routes of the moved port buffers' nets are incomplete
+  # (EST-0026), and the moves that build buffer trees from them failed on
+  # such nets: rebuffering stopped with RSZ-0074 on u_link.lane_dn[104] and
+  # buffer removal crashed in stitchTrees (run part_defects3).
+  set sizing_only [expr {[env_var_exists_and_non_empty ECO_SETUP_SIZING_ONLY] && $::env(ECO_SETUP_SIZING_ONLY)}]
+  set setup_moves [expr {$sizing_only ? {-skip_buffering -skip_buffer_removal} : {}}]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_moves -verbose
   route_eco_figures "after repair_timing -setup"
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -574,7 +575,6 @@ if {$resume} {
   if {$mode eq "full"} {
     # Every signal wire goes; each net must have its global route.
     set removed_wires 0
-    set unguided {}
     foreach net [$block getNets] {
       if {[$net isSpecial]} continue
       set wire [$net getWire]
@@ -582,26 +582,25 @@ if {$resume} {
         odb::dbWire_destroy $wire
         incr removed_wires
       }
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-        lappend unguided [$net getName]
-      }
     }
-    if {[llength $unguided]} { error "route_eco: [llength $unguided] nets have no global route: [lrange $unguided 0 19]" }
-    puts "ROUTE_ECO: full route; wires of $removed_wires nets removed, every net has its global route"
-  } else {
-    # The incremental global route can leave a net that is to be routed
-    # without a guide, and the detailed router then leaves it open: in run
-    # part_defects2 nine two-pin nets of the hold-buffer chains on the lane
-    # inputs, 0.5 to 55 um long, around which the setup repair had failed
-    # to rebuffer (RSZ-0075), had none. The whole block is then routed
-    # globally once more (3 s), which gives every such net its guides.
+    puts "ROUTE_ECO: full route; wires of $removed_wires nets removed"
+  }
+
+  # The incremental global route can leave a net that is to be routed
+  # without a guide, and the detailed router then leaves it open: in run
+  # part_defects2 nine two-pin nets of the hold-buffer chains on the lane
+  # inputs, 0.5 to 55 um long, around which the setup repair had failed
+  # to rebuffer (RSZ-0075), had none. The whole block is then routed
+  # globally once more (3 s), which gives every such net its guides.
+  set unguided [route_eco_unguided]
+  if {[llength $unguided]} {
+    puts "ROUTE_ECO: [llength $unguided] nets to route have no global route after the incremental global route: [lmap net $unguided {$net getName}]; global route of the whole block"
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco_full.rpt
     set unguided [route_eco_unguided]
-    if {[llength $unguided]} {
-      puts "ROUTE_ECO: [llength $unguided] nets to route have no global route after the incremental global route: [lmap net $unguided {$net getName}]; global route of the whole block"
-      global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco_full.rpt
-      set unguided [route_eco_unguided]
-      if {[llength $unguided]} { error "route_eco: [llength $unguided] nets to route have no global route: [lrange [lmap net $unguided {$net getName}] 0 19]" }
-    }
+    if {[llength $unguided]} { error "route_eco: [llength $unguided] nets to route have no global route: [lrange [lmap net $unguided {$net getName}] 0 19]" }
+  }
+
+  if {$mode eq "incremental"} {
     # The kept wires are written FIXED for the detailed router (wire_type.tcl),
     # so that it routes the new wires around them and never rips one up. With
     # every wire open to it (runs part_eco_lanes7 and part_eco_lanes8), its
