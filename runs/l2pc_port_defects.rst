@@ -265,7 +265,7 @@ Final stage, swaps           extracted -52.7 / +7.4 ps on the ECO's full
                              route; 51 SLVT swaps to -23.4 ps (TNS -70.1)
 ===========================  ===========================================
 
-The final stage's second round of repairs stopped four times:
+The final stage's second round of repairs stopped five times:
 
 1. With the scripts of commit 8d9cc26, the setup repair stopped with
    RSZ-0074 (``Failed to build tree from global routes for pin
@@ -291,9 +291,18 @@ The final stage's second round of repairs stopped four times:
    port buffers at the west edge, among kept wires written FIXED, and
    left nets open.
 
-The fifth try (commit 0be9249) leaves kept wires within 1 um of a new,
-moved or resized cell open to the router (``ECO_FIX_HALO=1``), and was
-running when this record was written.
+5. With kept wires within 1 um of a new, moved or resized cell open to
+   the router (``ECO_FIX_HALO=1``, commit 0be9249), 2,238 kept wires
+   stayed open, and the route stayed at 297 violations in the same way.
+   Most fell on the twelve nets that only the whole-block global route had
+   given guides and on nets beside them (``net4300``, 48 violations).
+
+The sixth try (commit 15957f0) routes the whole block again in that round
+(``ECO_DRT_MODE=full``), as the ECO stage does, with the sizing-only setup
+repair (``ECO_SETUP_SIZING_ONLY=1``). The full mode now takes the same
+whole-block global route as the incremental one when a net has no guide
+(122 nets in this round); before, it stopped. That try was running when
+this record was written.
 
 Each time, the ECO stage's database was kept: that stage routes in full
 mode, which none of these changes touches, so its stamp was carried

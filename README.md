@@ -80,13 +80,14 @@ before it, and the function sign-off of both levels passes on commit
 
 Both levels of the RTL of commit 8fd9a68 are being laid out again (runs
 `part_defects3` and `top_defects3`). The top is routed to zero violations
-on the partition's tree views. The partition's final stage stopped four
+on the partition's tree views. The partition's final stage stopped five
 times in its second round of repairs, first on two failures of the
 resizer's buffer moves (RSZ-0074, and a crash in buffer removal) and then
-on an incremental detailed route that stayed at 226 and 295 violations.
-Commits cae7864 to 0be9249 change that round (setup repair without buffer
-moves, kept wires within 1 um of changed cells open to the router), and
-it was running again when this README was written. So neither level of
+on incremental detailed routes that stayed at 226 to 297 violations.
+Commits cae7864 to 15957f0 change that round: its setup repair keeps to
+sizing moves, and it routes the whole block again from the global routes,
+as the ECO stage does. It was running again when this README was
+written. So neither level of
 the RTL of record has reached its sign-off, the top's ECO and final stages
 wait for the partition's final views, and the own checks on final netlists
 (scan shift, BIST on the netlists, flat timing, level report, IR drop)
