@@ -301,7 +301,47 @@ The sixth try (commit 15957f0) routes the whole block again in that round
 (``ECO_DRT_MODE=full``), as the ECO stage does, with the sizing-only setup
 repair (``ECO_SETUP_SIZING_ONLY=1``). The full mode now takes the same
 whole-block global route as the incremental one when a net has no guide
-(122 nets in this round); before, it stopped. That try was running when
+(122 nets in this round); before, it stopped. It ran to its end:
+
+=============================  ===========================================
+Step                           Result
+=============================  ===========================================
+Second round of repairs        14 new, 16 resized, 24 moved cells, 3
+                               swaps; estimate +3.5 / +7.4 ps, 7 slew
+                               misses
+Full route                     0 violations in about 1 h
+Swaps on that result           extracted -63.9 / -5.6 ps; 74 SLVT swaps
+                               to -42.5 ps
+Final report                   setup -49.4 ps (TNS -402.4), hold -4.9
+                               ps; 31,840 cells, 4,533.3 um2
+=============================  ===========================================
+
+The full route replaced the wires on which the round's repairs had been
+timed, as the ECO stage's full route had done (+2.7 ps in its estimate,
+-52.7 ps extracted). The worst path in the final report is
+``thru_dn_in[221]`` to ``u_link.lane_dn[100]``, whose input net has 126 ps
+of wire and 384 ps of slew at the D pin.
+
+Its sign-off (``signoff run signoff/l2pc_part.toml -j 8``, signoff 1.6d)
+ended in SIGNOFF FAIL with 26 checks passed, clocks (mean register clock
+arrival 274.0 ps at SS, spread 59.1 ps, port skew 30.4 ps, clock slew
+41.8 ps), routing, DRC, LVS, equivalence, gate simulation and IR among
+them, and three failed:
+
+* slack: setup -39.6 ps at SS on 16 of 9,026 endpoints, all from
+  ``thru_dn_in`` into ``u_link.lane_dn[*]``; hold -5.6 ps at FF on 16 of
+  them (-0.4 ps at SS and -0.9 ps at TT on one); output setup -12.0 ps on
+  6 of 624 outputs, worst ``u_link.lane_dn[16]`` to ``thru_dn_out[137]``;
+* electrical: 23 pins over the 320 ps slew limit at SS, worst
+  ``wire2602/A`` at 462 ps;
+* record: the figures of run ``part_defects2`` in ``runs/signoff.csv``.
+
+With rows for those misses in ``signoff/pending`` and the new figures in
+``runs/signoff.csv``, a run of those three checks alone read open, open
+and passed. This layout is worse than that of ``part_defects2``, which
+had closed all but the output row, and the second round needs a route
+that keeps the repaired wires. The top's ECO and final stages (``make -o
+part-abstract top-final``) started on the new views and were running when
 this record was written.
 
 Each time, the ECO stage's database was kept: that stage routes in full
@@ -327,15 +367,13 @@ detailed route to 0 violations in 2 h 40 min beside the partition.
   is visible only at the partition's own ports.
 * Undefined snoop codes at the partition's own ``dn_snp_type`` are tested
   only through the top, since the bench has no partition-level harness.
-* Neither level of the RTL of commit 8fd9a68 has reached its sign-off
-  (section 3.2). The partition's final stage was running again, and the
-  top's ECO and final stages wait for its views. So the top's crossing
-  entry for the reset handshake, its ``port_buffers`` row and the own
-  checks on the final netlists (scan shift, BIST, flat timing, level
-  report, IR drop) have not run on any of the mended RTL.
-* The partition's five output setup misses of run ``part_defects2``
-  (section 3.1) stand open; whether they come back in ``part_defects3`` is
-  not known yet.
+* The top of the RTL of commit 8fd9a68 has not reached its sign-off
+  (section 3.2), so its crossing entry for the reset handshake, its
+  ``port_buffers`` row and the own checks on the final netlists (scan
+  shift, BIST, flat timing, level report, IR drop) have not run on any of
+  the mended RTL.
+* The partition of run ``part_defects3`` misses setup, hold, output setup
+  and slew (section 3.2), each a row of ``signoff/pending``.
 * With the CMD update held and a ReadShared first, the second snoop is
   answered 01001 from the listed forward, not 00000 (section 1, defect 6).
   The wait of a forward covers every earlier command, not only those to

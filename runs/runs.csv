@@ -82,5 +82,5 @@ part_defects1,2026-12-25,l2pc_part,"5457059 (make part-tree-views, then make par
 top_defects1,2026-12-25,l2pc_top,"5457059 (make top-route TOP_CORES=7 on the tree views of part_defects1)",route (stopped),-2.3,,-2.0,,92,,,"cts -3.7 / +9.9 ps; grt -2.3 / -2.0 ps; stopped with the machine at 92 violations in detailed route, nothing kept; record l2pc_port_defects"
 part_defects2,2026-12-25,l2pc_part,"5457059 RTL, scripts of 8d9cc26 (make part-tree-views, then make part-abstract, PART_CORES=7)",final,-14.8,-42.0,8.7,0,0,30942,4424.7,"repeats part_defects1 through the second round's router; stopped on nine unguided hold-buffer nets of the lane inputs, mended in route_eco.tcl (whole-block global route when a net to route has no guide) and the final stage run again: 148 nets routed to 0, final report -13.6 ps; sign-off OPEN, 28 passed, one pending row: output setup -14.8 ps at SS on 5 of 624 thru_dn_out ports behind the down lane's hold buffers; clocks pass (mean arrival 255.8 ps, spread 41.3, port skew 23.3 ps); record l2pc_port_defects"
 top_defects2,2026-12-25,l2pc_top,"5457059 (make top-route TOP_CORES=7 on the tree views of part_defects2, then make top-final on its final views)",route,-2.3,,-2.0,0,0,,,"cts -3.7 / +9.9 ps; grt -2.3 / -2.0 ps; detailed route to 0 violations in about 3 h beside the partition; ECO repairs estimate +10.1 / +10.0 ps with 11 slew misses, full route in progress when recorded; record l2pc_port_defects"
-part_defects3,2026-12-25,l2pc_part,"8fd9a68 RTL; scripts of 8d9cc26 through the ECO stage, final stage with cae7864 to 15957f0 (make part-tree-views, then make part-abstract, PART_CORES=7)",final (running),-23.4,-70.1,7.4,0,,33166,,"six port repairs; tree views in 12 min (cts -5.7 / +10.0 ps); grt -9.3 / +8.1 ps; route to 0 violations in about 1 h 5; routed -9.2 / +5.2 ps; ECO 35 swaps, estimate +2.7 / +2.7 ps, full route to 0; final stage 51 swaps to -23.4 ps; its second round of repairs stopped on RSZ-0074 (rebuffering, twice), a crash in buffer removal, and incremental routes stuck at 226 and 295 violations; running again with a sizing-only setup repair and a full route in the second round; record l2pc_port_defects"
-top_defects3,2026-12-25,l2pc_top,"8fd9a68 (make top-route TOP_CORES=7 on the tree views of part_defects3)",route,-2.0,-10.2,-5.1,0,0,29741,,"cts -8.8 / +10.0 ps; grt -2.0 / -5.1 ps (29,741 cells); detailed route to 0 violations in 2 h 40 beside the partition; ECO and final stages wait for the partition's final views; record l2pc_port_defects"
+part_defects3,2026-12-25,l2pc_part,"8fd9a68 RTL; scripts of 8d9cc26 through the ECO stage, final stage with cae7864 to 15957f0 (make part-tree-views, then make part-abstract, PART_CORES=7)",final,-39.6,-171.0,-5.6,0,0,31840,4533.3,"six port repairs; tree views in 12 min (cts -5.7 / +10.0 ps); grt -9.3 / +8.1 ps; route to 0 violations in about 1 h 5; ECO 35 swaps, estimate +2.7 / +2.7 ps, full route to 0, extracted -52.7 ps, 51 swaps to -23.4 ps; final stage's second round stopped five times (RSZ-0074 twice, a crash in buffer removal, incremental routes stuck at 226 to 297 violations), then ran with a sizing-only setup repair and a full route: estimate +3.5 / +7.4 ps, extracted -63.9 ps, 74 swaps, final report -49.4 / -4.9 ps; sign-off FAIL on slack (setup -39.6 ps on 16 down-lane inputs, hold -5.6 ps at FF, outputs -12.0 ps on 6), electrical (23 slew pins, 462 ps) and record, 26 passed; open with the new pending rows; record l2pc_port_defects"
+top_defects3,2026-12-25,l2pc_top,"8fd9a68 (make top-route TOP_CORES=7 on the tree views of part_defects3)",route,-2.0,-10.2,-5.1,0,0,29741,,"cts -8.8 / +10.0 ps; grt -2.0 / -5.1 ps (29,741 cells); detailed route to 0 violations in 2 h 40 beside the partition; ECO and final stages on the final views of part_defects3 running when recorded; record l2pc_port_defects"

@@ -2,18 +2,18 @@ name,figure,value
 l2pc_part,bench_requests_per_cycle,2.73
 l2pc_part,bench_snoop_latency,10
 l2pc_part,bench_walk_cycles,256
-l2pc_part,cell_area_um2,4424.65
+l2pc_part,cell_area_um2,4533.26
 l2pc_part,core_area_um2,13015.2
 l2pc_part,die_area_um2,13107.8
 l2pc_part,excepted_endpoints,0
 l2pc_part,exceptions,2
-l2pc_part,hold_slack_ns,0.008659
+l2pc_part,hold_slack_ns,-0.005632
 l2pc_part,period_ns,0.938
-l2pc_part,power_mw,22.3654
-l2pc_part,setup_slack_ns,-0.014799
-l2pc_part,synth_cells,27566
-l2pc_part,timed_endpoints,18800
-l2pc_part,wire_length_um,329928
+l2pc_part,power_mw,22.5965
+l2pc_part,setup_slack_ns,-0.039623
+l2pc_part,synth_cells,28372
+l2pc_part,timed_endpoints,19300
+l2pc_part,wire_length_um,334700
 l2pc_top,bench_requests_per_cycle,2.72
 l2pc_top,bench_snoop_latency,10
 l2pc_top,bench_walk_cycles,256

@@ -12,8 +12,8 @@ can be power-gated. The design has two levels: the slice partition
 
 ![Routed partition l2pc_part](doc/images/l2pc_part_routed.png)
 
-The routed slice partition (run `part_defects2`, of the RTL of commit
-5457059, drawn by the partition's half of `make pictures`): eight tag
+The routed slice partition (run `part_defects3`, of the RTL of commit
+8fd9a68, drawn by the partition's half of `make pictures`): eight tag
 macros in mirrored pairs along the south edge, flops in blue, logic to the
 north and toward the inner (east) edge. The routed strip (run
 `top_final_spine3`, of the RTL before the port repairs) is in `doc/images/l2pc_top_routed.png`, and the
@@ -29,13 +29,13 @@ check that made it. The RTL of record is that of commit 8fd9a68, which
 holds the six port repairs. Its function figures (snoop latency, walk,
 requests, mutants, coverage) come from the function sign-off runs of
 commit 681aed9 (RTL of 8fd9a68 and the bench with every test of the
-repairs), recorded in `runs/l2pc_port_defects.rst`. Its layouts had not
-ended when this README was written (section Status), so the layout
-figures are older. The partition's come from run `part_defects2` (the RTL
-of commit 5457059, with the first five repairs, and the scripts of commit
-8d9cc26) and its sign-off run, recorded in `runs/signoff.csv`. The top's
-come from run `top_final_spine3`, of the RTL of commit 4088ccb before the
-port repairs and of the scripts of commit 410c985, and its sign-off run.
+repairs), recorded in `runs/l2pc_port_defects.rst`. The partition's
+layout figures come from run `part_defects3` (that RTL, and the scripts of
+commit 15957f0) and its sign-off run, recorded in `runs/signoff.csv`. The
+top of that RTL had not reached its sign-off when this README was written
+(section Status), so the top's figures come from run `top_final_spine3`,
+of the RTL of commit 4088ccb before the port repairs and of the scripts of
+commit 410c985, and its sign-off run.
 The own checks' figures (scan shift, BIST, flat timing, level report, IR
 drop) are those of the layouts of runs `part_eco_full1` and
 `top_final_spine3`, of the RTL before the repairs. The tag macro's view is typical-only with a
@@ -43,23 +43,23 @@ drop) are those of the layouts of runs `part_eco_full1` and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 938 ps at SS, 0.63 V, 100 C | routed and extracted: every register path and input met; setup -14.8 ps at SS on 5 of 624 outputs, `thru_dn_out[200]` to `[235]` of the down lane's register; hold +8.7 ps at FF | `signoff run signoff/l2pc_part.toml`, run `part_defects2` |
+| Core clock, partition | 938 ps at SS, 0.63 V, 100 C | routed and extracted: setup -39.6 ps at SS on 16 of 9,026 endpoints, all from `thru_dn_in` into the down lane's input registers, and -12.0 ps on 6 of 624 outputs of the down lane's registers; hold -5.6 ps at FF on 16 down-lane inputs; 23 pins over the slew limit | `signoff run signoff/l2pc_part.toml`, run `part_defects3` |
 | Core clock, top | 938 ps | routed and extracted: setup -13.2 ps at SS on 30 inputs from `req3_addr[32]` and -47.6 ps on two `scan_in` paths through feed-throughs; hold met at every corner, slice inputs included | `signoff run signoff/l2pc_top.toml`, run `top_final_spine3` |
 | Snoop latency | at most 10 cycles | 10 | bench under `signoff` |
 | Walk of 256 sets | at most 256 cycles | 256 | bench under `signoff` |
 | Accepted requests | about 3 of 4 a cycle, derived 2.9 | 2.73 a cycle | bench workload run |
-| Partition utilization | 53% | 53.0% at freeze, 57.3% routed | outline log, `signoff` run of `part_defects2` |
-| Partition tree | 85 ps at SS (Table 14) | 255.8 ps at SS (mean of the register clock pins), spread 41.3 ps; port skew 23.3 ps | `signoff` run of `part_defects2` |
-| Partition clock-pin slew | 60 ps at typical | met on every register clock pin (the sign-off figure `clock_slew_ps` is 44.0) | `signoff` run of `part_defects2` |
+| Partition utilization | 53% | 53.0% at freeze, 58.2% routed | outline log, `signoff` run of `part_defects3` |
+| Partition tree | 85 ps at SS (Table 14) | 274.0 ps at SS (mean of the register clock pins), spread 59.1 ps; port skew 30.4 ps | `signoff` run of `part_defects3` |
+| Partition clock-pin slew | 60 ps at typical | met on every register clock pin (the sign-off figure `clock_slew_ps` is 41.8) | `signoff` run of `part_defects3` |
 | Partition clock pins at the top | one arrival (Table 3) | 353.2 to 366.9 ps at SS, 219.4 to 247.8 ps at FF (flow's final report) | `top_final_spine3` |
-| Layers | partition to M6, top to M7, M8 and M9 for supply | routing, DRC and LVS clean at both levels | `signoff` runs of `part_defects2` and `top_final_spine3` |
-| Static IR drop | 3% per rail at 1.25 times peak power | VDD 1.615%, VSS 1.779% (partition 0.440% and 0.363%, top 1.175% and 1.416%) | `make ir-drop` on these layouts |
+| Layers | partition to M6, top to M7, M8 and M9 for supply | routing, DRC and LVS clean at both levels | `signoff` runs of `part_defects3` and `top_final_spine3` |
+| Static IR drop | 3% per rail at 1.25 times peak power | VDD 1.615%, VSS 1.779% (partition 0.440% and 0.363%, top 1.175% and 1.416%) | `make ir-drop` on the layouts of `part_eco_full1` and `top_final_spine3` |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | function `signoff` runs of commit 681aed9 |
 | Line and branch coverage | 90% each | partition 99.7% and 98.9%; top 99.6% and 98.6% | function `signoff` runs of commit 681aed9 |
-| Scan chains | four per partition, four at the top | all 36 shift, 37,872 flops; BIST passes on the final netlists | `make scan-shift`, `make bist-gates` on these layouts |
-| Partition registers against the top's | within Table 3's allowance | -4.9 to +8.9 ps at SS, -5.3 to +24.9 ps at FF (routed, flat) | `make flat-timing` on these layouts |
+| Scan chains | four per partition, four at the top | all 36 shift, 37,872 flops; BIST passes on the final netlists | `make scan-shift`, `make bist-gates` on the layouts of `part_eco_full1` and `top_final_spine3` |
+| Partition registers against the top's | within Table 3's allowance | -4.9 to +8.9 ps at SS, -5.3 to +24.9 ps at FF (routed, flat) | `make flat-timing` on the layouts of `part_eco_full1` and `top_final_spine3` |
 | SLVT share | at most 25% of cells at each level | 10.59% (partition 3,103 of 30,152, top 3,911 of 30,239) | `make level-report` |
-| Cells, partition and top | about 25,000 and 16,000 | 30,942 and 30,239 placed in the routed blocks | `signoff` run of `part_defects2`, `top_final_spine3` |
+| Cells, partition and top | about 25,000 and 16,000 | 31,840 and 30,239 placed in the routed blocks | `signoff` run of `part_defects3`, `top_final_spine3` |
 
 ## Status
 
@@ -78,23 +78,35 @@ answer written. Its tests (commits 5a11cd1 and 681aed9) fail on the RTL
 before it, and the function sign-off of both levels passes on commit
 681aed9, with the same survivors as before.
 
-Both levels of the RTL of commit 8fd9a68 are being laid out again (runs
-`part_defects3` and `top_defects3`). The top is routed to zero violations
-on the partition's tree views. The partition's final stage stopped five
-times in its second round of repairs, first on two failures of the
+Both levels of the RTL of commit 8fd9a68 were laid out again (runs
+`part_defects3` and `top_defects3`). The partition's final stage stopped
+five times in its second round of repairs, first on two failures of the
 resizer's buffer moves (RSZ-0074, and a crash in buffer removal) and then
 on incremental detailed routes that stayed at 226 to 297 violations.
 Commits cae7864 to 15957f0 change that round: its setup repair keeps to
 sizing moves, and it routes the whole block again from the global routes,
-as the ECO stage does. It was running again when this README was
-written. So neither level of
-the RTL of record has reached its sign-off, the top's ECO and final stages
-wait for the partition's final views, and the own checks on final netlists
-(scan shift, BIST on the netlists, flat timing, level report, IR drop)
-have not run on any of the mended RTL. The layouts of the mended RTL are
-new runs of the whole flow, ECO stages included. The tree holds no ECO
-script or patch outside the flow, so none is left that the new layout
-does not need.
+as the ECO stage does. So run, the partition routed to zero violations,
+but the route replaced the wires on which the round's repairs had been
+timed. Its sign-off (`signoff run signoff/l2pc_part.toml`, run
+`part_defects3`) ended in SIGNOFF FAIL on slack, electrical and the
+recorded figures. Every other check passed (26), clocks, routing, DRC,
+LVS, equivalence, gate simulation and IR among them. The misses are setup
+-39.6 ps at SS on 16 down-lane input registers, hold -5.6 ps at FF on 16
+of them, setup -12.0 ps on 6 of 624 outputs, and 23 pins over the slew
+limit, each now a row of `signoff/pending`, and with those rows and the
+new figures in `runs/signoff.csv` the three checks read open, open and
+passed. The partition of run `part_defects2` (RTL of commit 5457059) had
+closed all but the output row, so this layout is a step back, and the
+second round needs a route that keeps the repaired wires.
+
+The top is routed to zero violations on the partition's tree views, and
+its ECO and final stages against the new final views were running when
+this README was written. So the top of the RTL of record has not reached
+its sign-off, and the own checks on final netlists (scan shift, BIST on
+the netlists, flat timing, level report, IR drop) have not run on any of
+the mended RTL. The layouts of the mended RTL are new runs of the whole
+flow, ECO stages included. The tree holds no ECO script or patch outside
+the flow, so none is left that the new layout does not need.
 
 RTL freeze was declared at commit 1dbada7. Three changes followed it, each
 for the reasons its commit and run record give:
@@ -150,24 +162,27 @@ cause:
 
 | Level | Check | Figure | Cause and next step |
 |---|---|---|---|
-| partition | slack | setup -14.8 ps at SS on 5 of 624 outputs, `thru_dn_out[200]` to `[235]` | each runs from the down lane's register through two or three hold buffers (about 56 ps of its 160 ps), inserted by the hold repair for the output's hold budget of -40 ps at FF; the second round of repairs stopped at -7.4 ps in its estimate. Next: a repair that trades the hold buffers' delay against the output's setup on these five paths, from the routed database (run `part_defects2`) |
+| partition | slack | setup -39.6 ps at SS on 16 of 9,026 endpoints from `thru_dn_in` into `u_link.lane_dn[*]`; hold -5.6 ps at FF on 16 of them; output setup -12.0 ps on 6 of 624 outputs | the second round of the final stage routed the whole block again after its repairs, which were timed on the ECO's wires (worst input net 126 ps of wire, 384 ps of slew at the D pin); the outputs run from the down lane's registers through the hold buffers for the output hold budget of -40 ps at FF. Next: a second round whose route keeps the repaired wires, then a repair that trades the hold buffers' delay against the outputs' setup (run `part_defects3`) |
+| partition | electrical | slew up to 462 ps on 23 pins at SS (`wire2602/A`) | long nets of the second round's full route that its repairs had not seen (run `part_defects3`) |
 | top | slack | setup -13.2 ps on 30 inputs, -47.6 ps on two `scan_in` paths | run `top_final_spine3`, of the RTL before the repairs; the `scan_in` paths are no longer timed in func mode; the top of the mended RTL (run `top_defects2`) had not reached its sign-off |
 | top | electrical | slew up to 436 ps on 51 pins; 1,464 ports without a buffer | logic pins that the top's ECO stage of that run (threshold swaps only) did not repair; the slcN ports that the partition buffers itself (`make port-buffer-check` passes), which the check does not see (a `tool:` row) |
-| top | levels | the partition's run does not pass | the partition's output setup row |
+| top | levels | the partition's run does not pass | the partition's slack and electrical rows |
 | both | flat timing | ports -82.3 ps setup at SS on 367 endpoints; hold -9.3 ps at FF on 22 up-link paths into the top | on the layouts of runs `part_eco_full1` and `top_final_spine3`: the port budgets counted from the mean over every register, partitions included (about 24 ps later than the top's own), and the hold that the partition's view hid (above); in shift mode check_setup leaves 25,362 endpoints behind clock gates unconstrained (`runs/flat_timing.rst`) |
 
 Open, in the order of the next work:
 
-- Both levels of the RTL of commit 8fd9a68: the partition's final stage
-  and views (`make part-abstract`, which resumes at the final stage), the
-  top's ECO and final stages on those views (`make -o part-abstract
-  top-final`, about 2 h), the sign-off of both levels (the `tool:` row of
-  `port_buffers` tried again there), and the own checks on both final
-  netlists: `make flat-timing scan-shift bist-gates level-report ir-drop`.
-  The pending rows below and the partition's picture are those of runs
-  `part_defects2` and `top_final_spine3` until then.
-- The partition's five output setup misses of the down lane's register.
-- The partition's tree, 255.8 ps against the 85 ps of Table 14. The
+- The partition's second round of repairs in the final stage: a route
+  that keeps the wires on which its repairs were timed, and the misses of
+  run `part_defects3` (input setup and hold on the down lane, output setup
+  behind the hold buffers, slew on long nets).
+- The top of the RTL of commit 8fd9a68: its ECO and final stages on the
+  partition's final views (`make -o part-abstract top-final`, about 2 h),
+  its sign-off (the `tool:` row of `port_buffers` tried again there), and
+  the own checks on both final netlists: `make flat-timing scan-shift
+  bist-gates level-report ir-drop`. The top's pending rows above are those
+  of run `top_final_spine3` until then.
+- The partition's tree, 274.0 ps against the 85 ps of Table 14 (255.8 ps
+  in run `part_defects2`). The
   builder hangs every register six or seven `BUFx12` stages behind the
   clock pin, and stronger buffers moved the latency by 10 ps at most
   (`runs/l2pc_part_clock_tree.rst`, section 5); a structure of its own (a
