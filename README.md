@@ -148,8 +148,9 @@ Closed or changed in this pass (`runs/l2pc_port_defects.rst`):
 - New tests for five mutant survivors of the mended RTL and one of the
   sixth repair (a bit of one forward-list slot's command count); one more
   is argued equivalent.
-- Clean clones of commits 681aed9 and eb12973 passed `.ci/run` with 14 of
-  14 checks, in about 22 minutes and in 1,012 s, beside the layouts.
+- Clean clones of commits 681aed9, eb12973 and fe7508e passed `.ci/run`
+  with 14 of 14 checks, in about 22 minutes, 1,012 s and 970 s, beside the
+  layouts.
 - The partition's misses of run `part_eco_leaves1` (setup -94.8 ps and
   slew on one rerouted input net, hold -8.1 ps from two sibling clock
   leaves): the final stage's second round of repairs now runs to its end,
