@@ -344,6 +344,49 @@ that keeps the repaired wires. The top's ECO and final stages (``make -o
 part-abstract top-final``) started on the new views and were running when
 this record was written.
 
+A third round was tried on a scratch copy of that result (the same
+``route_eco.tcl``, incremental mode, sizing-only setup repair, margins of
+10 ps, 7 threads) and stopped before its detailed route:
+
+=============================  ===========================================
+Step                           Result (estimate on the extracted wires)
+=============================  ===========================================
+Before                         setup -42.5 ps (TNS -244.1), hold -5.6 ps,
+                               23 slew misses
+Slew and capacitance repair    11 slew misses
+Setup repair, sizing only      setup +3.1 ps (TNS 0.0)
+Hold repair                    172 buffers; hold still -5.6 ps
+Buffers halfway on 14 long     setup +4.8 ps, hold -22.5 ps, 9 slew
+nets                           misses
+Incremental global route       15 new nets without a guide, so the whole
+                               block was routed globally again, as in the
+                               stuck routes above
+=============================  ===========================================
+
+Two things stopped it. The halfway buffers come after the hold repair and
+shorten the long input wires at FF as well, so that hold ended 17 ps
+worse than it began; and the unguided nets were those of the stuck
+routes.
+
+The database places all 115 down-lane registers within 20 um of the west
+edge, beside their ``thru_dn_out`` pins, while their ``thru_dn_in`` pins
+are on the east edge at x = 131 um, so each input path crosses the whole
+partition (``place5546`` at x = 98.8 um drives ``u_link.lane_dn[100]`` at
+x = 0.4 um); the 28 up-lane registers lie between x = 80 and 131 um, at
+their output end too. Whether placing them between their pins would help
+was judged at global route in a scratch run (``lane_mid1``, ``make
+part-grt`` from the floorplan of ``part_defects3``, 7 threads, 17 min),
+in which all 143 lane registers were held mid-way across the core, in the
+row of their input pin, through global placement. It is worse: tree
+-19.0 / +9.6 ps (against -5.7 / +10.0), global route -31.5 / +10.0 ps
+(against -9.3 / +8.1), the worst path ``u_link.lane_dn[77]`` to
+``thru_dn_out[198]``, whose 66 um of wire to the west edge (41 ps, 128 ps
+of slew) does not fit the 160 ps that the down lane's output budget leaves
+between register and pin. At global route the placer's choice leaves
+about 8 ps on each side of the down lane, so the input misses come from
+the detailed wires of the second round's full route, not from the
+placement, and the change was not kept.
+
 Each time, the ECO stage's database was kept: that stage routes in full
 mode, which none of these changes touches, so its stamp was carried
 over to the new key by hand, and ``make`` from the committed files takes
