@@ -396,6 +396,91 @@ Run ``top_defects3`` (``make top-route`` on the tree views of
 ``part_defects3``): tree -8.8 / +10.0 ps, global route -2.0 / -5.1 ps,
 detailed route to 0 violations in 2 h 40 min beside the partition.
 
+3.3 Top of the RTL of commit 8fd9a68
+------------------------------------
+
+Run ``top_defects3`` went on with ``make -o part-abstract top-final`` on
+the final views of ``part_defects3`` (7 threads, 1 h 57 min; a first start
+in the previous session was stopped by its end):
+
+=============================  ===========================================
+Step                           Result
+=============================  ===========================================
+ECO stage, swaps               extracted -41.7 / -16.6 ps; 499 SLVT swaps
+                               to -33.1 ps
+Repairs                        slew misses 51 to 9; setup repair -33.1 ps
+                               (TNS -174.9 to -133.0); hold repair to
+                               -1.4 ps; one long net buffered; 149 new, 31
+                               resized, 28 moved cells
+Full route                     0 violations, detailed route 1 h 46 min
+Swaps on that result           extracted -32.5 / -1.7 ps; 39 SLVT swaps
+Final report                   setup -11.8 ps (TNS -186.2), hold +7.6 ps;
+                               29,890 cells, 4,176.8 um2; partition clock
+                               pins 353.1 to 385.9 ps at SS, 218.8 to
+                               249.1 ps at FF
+=============================  ===========================================
+
+Its sign-off (``signoff run signoff/l2pc_top.toml -j 8``, signoff 1.6d,
+32 min, out folder ``build/signoff/l2pc_top5``) ended in SIGNOFF FAIL with
+25 checks passed (DRC, LVS, routing, clocks with a mean register arrival
+of 622.5 ps at SS, skew 22.9 ps, port skew 10.3 ps and clock slew 32.9
+ps, power 194.6 mW, IR 1.37%, bench, coverage, mutants and gate
+simulation among them) and three failed:
+
+* crossings: the AHB crossing's synchronizers are cleared through a gate
+  of the crossing reset of defect 3 (``core_rst_crossing``, the reset
+  returned from the fabric side, the fabric reset taken by the core), which
+  the check does not count as a reset between two stages; and the 32
+  ``scan_in`` ports into the partitions' chains are asynchronous to it,
+  since func mode cuts their setup. The two synchroniser entries now name
+  those registers under ``gated_by``, and a new entry of scheme ``other``
+  covers the scan inputs (``make scan-in-cone`` passes on the final
+  netlists). A run of that check alone then passed, 9 of 9;
+* slack: setup -26.4 ps at SS on 5 of 10,476 endpoints (``slc4_req_ready``
+  and ``slc5_req_ready`` -26.4 ps, ``slc2_req_ready`` -13.2 ps,
+  ``slc3_req_ready`` -0.2 ps, one path of the bind table -0.2 ps); hold
+  -5.3 ps at FF on 5 of 10,507 (``slc7_upd_tag[15]``, ``slc7_upd_valid``,
+  ``slc7_upd_tag[23]``, ``slc0_upd_tag[15]``, ``slc0_upd_valid``). Each is
+  a slice input wired straight to its partition pin, so its slack is the
+  port budget against its partition's clock, and those clocks reach the
+  pins 32.8 ps apart at SS: P4 and P5 earliest, P0 and P7 latest;
+* record: the figures of run ``top_final_spine3``.
+
+The electrical rows (19 slew pins at SS, worst 327 ps; port buffers, a
+``tool:`` row) and levels stand open. With the new pending rows, a run of
+crossings, slack, electrical, levels, exceptions, constrained, sdc, clocks
+and record with ``--record`` (out folder ``build/signoff/top5_rec``)
+read passed, open, open, open and passed (clocks, constrained, exceptions,
+sdc) and wrote the seven figures of those checks to ``runs/signoff.csv``;
+the others of the full run lie within 2% of the recorded ones. A whole
+run with the new entries and rows has not been made.
+
+The own checks on the final netlists of both runs (at commit ea4fce6):
+
+=========================  ==============================================
+Check                      Result
+=========================  ==============================================
+``make flat-timing``       FAIL, 12 min. func slow: ports -67.1 ps on 926
+                           endpoints, one top path -0.2 ps, every other
+                           group met (inside the partitions +4.7 ps);
+                           func fast: hold -4.1 ps on 88 endpoints inside
+                           the partitions, -10.4 ps on 69 slice inputs
+                           into P0 and P7; the partitions' mean register
+                           arrivals -22.3 to +18.4 ps from the top's at
+                           SS, -23.9 to +32.5 ps at FF; shift: the same
+                           hold misses, 25,602 endpoints behind clock gates
+                           unconstrained
+``make scan-shift``        PASS, 36 chains, 38,814 scan flops
+``make bist-gates``        PASS, 0 errors in 9,381 cycles
+``make level-report``      FAIL on part_utilization, 58.2% against the
+                           band of 48 to 58%; channels pass; SLVT 10.90%
+``make ir-drop``           PASS: VDD 1.623%, VSS 1.757% at 1.25 times the
+                           workload's power (partition 0.406% and 0.386%,
+                           top 1.217% and 1.371%)
+``make port-buffer-check`` PASS, 1,464 port bits
+``make scan-in-cone``      PASS, 36 ports
+=========================  ==============================================
+
 4 Not done or not checked
 =========================
 
@@ -410,11 +495,10 @@ detailed route to 0 violations in 2 h 40 min beside the partition.
   is visible only at the partition's own ports.
 * Undefined snoop codes at the partition's own ``dn_snp_type`` are tested
   only through the top, since the bench has no partition-level harness.
-* The top of the RTL of commit 8fd9a68 has not reached its sign-off
-  (section 3.2), so its crossing entry for the reset handshake, its
-  ``port_buffers`` row and the own checks on the final netlists (scan
-  shift, BIST, flat timing, level report, IR drop) have not run on any of
-  the mended RTL.
+* The top of run ``top_defects3`` misses setup and hold on nine slice
+  inputs, from the spread of its clock at the partition pins, and slew on
+  19 pins (section 3.3), each a row of ``signoff/pending``; flat timing and
+  the level report fail on the final netlists.
 * The partition of run ``part_defects3`` misses setup, hold, output setup
   and slew (section 3.2), each a row of ``signoff/pending``.
 * With the CMD update held and a ReadShared first, the second snoop is

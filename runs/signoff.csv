@@ -20,13 +20,13 @@ l2pc_top,bench_walk_cycles,256
 l2pc_top,cell_area_um2,4205.83
 l2pc_top,core_area_um2,116026
 l2pc_top,die_area_um2,116500
-l2pc_top,excepted_endpoints,452
-l2pc_top,exceptions,27
-l2pc_top,hold_slack_ns,0.004957
+l2pc_top,excepted_endpoints,492
+l2pc_top,exceptions,28
+l2pc_top,hold_slack_ns,-0.005308
 l2pc_top,max_delays_ns,13.438
 l2pc_top,period_ns,0.938
 l2pc_top,power_mw,192.09
-l2pc_top,setup_slack_ns,-0.047608
+l2pc_top,setup_slack_ns,-0.026423
 l2pc_top,synth_cells,27032
-l2pc_top,timed_endpoints,23290
+l2pc_top,timed_endpoints,23278
 l2pc_top,wire_length_um,294370

@@ -105,17 +105,26 @@ reason = "each domain's synchronized reset enters the other domain through a two
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_slave.request_toggle"]
-reason = "AHB request toggle into the core-side request synchronizer"
+gated_by = ["core_rst_crossing", "u_core_reset_returned.stage", "u_fab_reset_to_core.stage"]
+reason = "AHB request toggle into the core-side request synchronizer, cleared synchronously by the core side's crossing reset (the core reset, its handshake register and the two resets returned from the fabric side through their own synchronizers)"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.acknowledge_toggle", "u_regs.irq"]
-reason = "core acknowledge toggle and interrupt into the fabric-side synchronizers"
+gated_by = ["u_core_reset_to_fab.stage"]
+reason = "core acknowledge toggle and interrupt into the fabric-side synchronizers, cleared synchronously by the fabric side's crossing reset (the fabric reset, and the core reset taken through its own synchronizer)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_slave.access_address", "u_ahb_slave.access_write", "u_ahb_slave.access_write_data"]
 reason = "address and write data stay stable from the request toggle until the acknowledge, and the core reads them only under the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_part*.scan_in"]
+modes  = ["func"]
+reason = "scan data into the partitions' chains: func.sdc cuts setup from every scan_in port, which makes them asynchronous here; with scan_en at 0 each port reaches only the SI pin of its chain's first flop, which then takes D (make scan-in-cone on the final netlists), and the chains shift only in shift mode, where the ports are timed"
 
 [[crossing]]
 scheme = "qualified"

@@ -16,9 +16,9 @@ The routed slice partition (run `part_defects3`, of the RTL of commit
 8fd9a68, drawn by the partition's half of `make pictures`): eight tag
 macros in mirrored pairs along the south edge, flops in blue, logic to the
 north and toward the inner (east) edge. The routed strip (run
-`top_final_spine3`, of the RTL before the port repairs) is in `doc/images/l2pc_top_routed.png`, and the
+`top_defects3`, of the same RTL) is in `doc/images/l2pc_top_routed.png`, and the
 drop maps of both levels at 1.25 times the workload's power, from `make
-ir-drop` on the layouts of runs `part_eco_full1` and `top_final_spine3`,
+ir-drop` on the layouts of runs `part_defects3` and `top_defects3`,
 in `doc/images/l2pc_part_drop.png` and `doc/images/l2pc_top_drop.png`.
 
 ## Targets and results
@@ -31,35 +31,34 @@ requests, mutants, coverage) come from the function sign-off runs of
 commit 681aed9 (RTL of 8fd9a68 and the bench with every test of the
 repairs), recorded in `runs/l2pc_port_defects.rst`. The partition's
 layout figures come from run `part_defects3` (that RTL, and the scripts of
-commit 15957f0) and its sign-off run, recorded in `runs/signoff.csv`. The
-top of that RTL had not reached its sign-off when this README was written
-(section Status), so the top's figures come from run `top_final_spine3`,
-of the RTL of commit 4088ccb before the port repairs and of the scripts of
-commit 410c985, and its sign-off run.
-The own checks' figures (scan shift, BIST, flat timing, level report, IR
-drop) are those of the layouts of runs `part_eco_full1` and
-`top_final_spine3`, of the RTL before the repairs. The tag macro's view is typical-only with a
-10% derate, so every path through it is an estimate.
+commit 15957f0) and its sign-off run, and the top's from run
+`top_defects3` (the same RTL and scripts, on the partition's final views)
+and its sign-off run, both recorded in `runs/signoff.csv`. The own checks'
+figures (scan shift, BIST, flat timing, level report, IR drop, port
+buffers, scan-in cone) are those of the layouts of these two runs, made
+at commit ea4fce6. The tag macro's view is typical-only with a 10% derate,
+so every path through it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 938 ps at SS, 0.63 V, 100 C | routed and extracted: setup -39.6 ps at SS on 16 of 9,026 endpoints, all from `thru_dn_in` into the down lane's input registers, and -12.0 ps on 6 of 624 outputs of the down lane's registers; hold -5.6 ps at FF on 16 down-lane inputs; 23 pins over the slew limit | `signoff run signoff/l2pc_part.toml`, run `part_defects3` |
-| Core clock, top | 938 ps | routed and extracted: setup -13.2 ps at SS on 30 inputs from `req3_addr[32]` and -47.6 ps on two `scan_in` paths through feed-throughs; hold met at every corner, slice inputs included | `signoff run signoff/l2pc_top.toml`, run `top_final_spine3` |
+| Core clock, top | 938 ps | routed and extracted: setup -26.4 ps at SS on 5 of 10,476 endpoints, four slice inputs wired straight into P2 to P5 and one top path (-0.2 ps); hold -5.3 ps at FF on 5 slice inputs into P0 and P7; 19 pins over the slew limit | `signoff run signoff/l2pc_top.toml`, run `top_defects3` |
 | Snoop latency | at most 10 cycles | 10 | bench under `signoff` |
 | Walk of 256 sets | at most 256 cycles | 256 | bench under `signoff` |
 | Accepted requests | about 3 of 4 a cycle, derived 2.9 | 2.73 a cycle | bench workload run |
-| Partition utilization | 53% | 53.0% at freeze, 58.2% routed | outline log, `signoff` run of `part_defects3` |
+| Partition utilization | 53% | 53.0% at freeze, 58.2% routed, over the level report's band of 48 to 58% | outline log, `signoff` run of `part_defects3`, `make level-report` |
 | Partition tree | 85 ps at SS (Table 14) | 274.0 ps at SS (mean of the register clock pins), spread 59.1 ps; port skew 30.4 ps | `signoff` run of `part_defects3` |
 | Partition clock-pin slew | 60 ps at typical | met on every register clock pin (the sign-off figure `clock_slew_ps` is 41.8) | `signoff` run of `part_defects3` |
-| Partition clock pins at the top | one arrival (Table 3) | 353.2 to 366.9 ps at SS, 219.4 to 247.8 ps at FF (flow's final report) | `top_final_spine3` |
-| Layers | partition to M6, top to M7, M8 and M9 for supply | routing, DRC and LVS clean at both levels | `signoff` runs of `part_defects3` and `top_final_spine3` |
-| Static IR drop | 3% per rail at 1.25 times peak power | VDD 1.615%, VSS 1.779% (partition 0.440% and 0.363%, top 1.175% and 1.416%) | `make ir-drop` on the layouts of `part_eco_full1` and `top_final_spine3` |
+| Partition clock pins at the top | one arrival (Table 3), within 10 ps of each other (Table 14) | 353.1 to 385.9 ps at SS (32.8 ps apart), 218.8 to 249.1 ps at FF (flow's final report) | `top_defects3` |
+| Top registers against the partitions' register mean | 15 ps (Table 14) | 2.3 ps at SS (top 622.5 ps, partitions 624.8 ps; routed, flat); the top's own skew 22.9 ps, port skew 10.3 ps, clock slew 32.9 ps | `make flat-timing`, `signoff` run of `top_defects3` |
+| Layers | partition to M6, top to M7, M8 and M9 for supply | routing, DRC and LVS clean at both levels | `signoff` runs of `part_defects3` and `top_defects3` |
+| Static IR drop | 3% per rail at 1.25 times peak power | VDD 1.623%, VSS 1.757% (partition 0.406% and 0.386%, top 1.217% and 1.371%) | `make ir-drop` on the layouts of `part_defects3` and `top_defects3` |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | function `signoff` runs of commit 681aed9 |
 | Line and branch coverage | 90% each | partition 99.7% and 98.9%; top 99.6% and 98.6% | function `signoff` runs of commit 681aed9 |
-| Scan chains | four per partition, four at the top | all 36 shift, 37,872 flops; BIST passes on the final netlists | `make scan-shift`, `make bist-gates` on the layouts of `part_eco_full1` and `top_final_spine3` |
-| Partition registers against the top's | within Table 3's allowance | -4.9 to +8.9 ps at SS, -5.3 to +24.9 ps at FF (routed, flat) | `make flat-timing` on the layouts of `part_eco_full1` and `top_final_spine3` |
-| SLVT share | at most 25% of cells at each level | 10.59% (partition 3,103 of 30,152, top 3,911 of 30,239) | `make level-report` |
-| Cells, partition and top | about 25,000 and 16,000 | 31,840 and 30,239 placed in the routed blocks | `signoff` run of `part_defects3`, `top_final_spine3` |
+| Scan chains | four per partition, four at the top | all 36 shift, 38,814 flops; BIST passes on the final netlists | `make scan-shift`, `make bist-gates` on the layouts of `part_defects3` and `top_defects3` |
+| Partition registers against the top's | 15 ps early, 40 ps late at FF (Table 14) | -22.3 to +18.4 ps at SS, -23.9 to +32.5 ps at FF (means of each partition's registers against the top's, routed, flat): P4 and P5 20.4 and 23.9 ps early at FF, over the budget | `make flat-timing` on the layouts of `part_defects3` and `top_defects3` |
+| SLVT share | at most 25% of cells at each level | 10.90% (partition 3,454 of 31,840, top 3,384 of 29,890) | `make level-report` on the same layouts |
+| Cells, partition and top | about 25,000 and 16,000 | 31,840 and 29,890 placed in the routed blocks (225,261 in all) | `signoff` runs of `part_defects3` and `top_defects3` |
 
 ## Status
 
@@ -89,24 +88,58 @@ as the ECO stage does. So run, the partition routed to zero violations,
 but the route replaced the wires on which the round's repairs had been
 timed. Its sign-off (`signoff run signoff/l2pc_part.toml`, run
 `part_defects3`) ended in SIGNOFF FAIL on slack, electrical and the
-recorded figures. Every other check passed (26), clocks, routing, DRC,
-LVS, equivalence, gate simulation and IR among them. The misses are setup
+recorded figures, with 26 checks passed, clocks, routing, DRC, LVS,
+equivalence, gate simulation and IR among them. The misses are setup
 -39.6 ps at SS on 16 down-lane input registers, hold -5.6 ps at FF on 16
 of them, setup -12.0 ps on 6 of 624 outputs, and 23 pins over the slew
-limit, each now a row of `signoff/pending`, and with those rows and the
-new figures in `runs/signoff.csv` the three checks read open, open and
+limit, each a row of `signoff/pending`; with those rows and the new
+figures in `runs/signoff.csv` the three checks read open, open and
 passed. The partition of run `part_defects2` (RTL of commit 5457059) had
-closed all but the output row, so this layout is a step back, and the
-second round needs a route that keeps the repaired wires.
+closed all but the output row, so this layout is a step back. Two
+trials after it did not help and were not kept (`runs/l2pc_port_defects.rst`,
+section 3.2): a third round of repairs on a scratch copy, whose buffers on
+long nets made hold 17 ps worse, and the lane registers held mid-way
+across the partition, which missed the down lane's output budget by 31.5
+ps at global route.
 
-The top is routed to zero violations on the partition's tree views, and
-its ECO and final stages against the new final views were running when
-this README was written. So the top of the RTL of record has not reached
-its sign-off, and the own checks on final netlists (scan shift, BIST on
-the netlists, flat timing, level report, IR drop) have not run on any of
-the mended RTL. The layouts of the mended RTL are new runs of the whole
-flow, ECO stages included. The tree holds no ECO script or patch outside
-the flow, so none is left that the new layout does not need.
+The top of that RTL ran its ECO and final stages on the partition's final
+views (`make -o part-abstract top-final`, 7 threads, 1 h 57 min, the full
+route of the ECO stage to zero violations in 1 h 46 min; final
+report setup -11.8 ps, hold +7.6 ps, 29,890 cells). Its sign-off (`signoff
+run signoff/l2pc_top.toml -j 8`, run `top_defects3`, signoff 1.6d, 32 min)
+ended in SIGNOFF FAIL with 25 checks passed, clocks, routing, DRC, LVS,
+equivalence, gate simulation, power, IR, bench, coverage and mutants
+among them, and three failed:
+
+- crossings: the synchronizers of the AHB crossing are cleared by the
+  crossing reset of the port repairs, whose gate between their stages
+  the check does not take as a reset, and the `scan_in` ports, whose setup
+  func mode cuts, reach the partitions' scan inputs as asynchronous
+  inputs. The two synchroniser entries of `signoff/l2pc_top.toml` now name
+  the crossing reset's registers under `gated_by`, and a new entry of
+  scheme `other` covers the scan inputs, which `make scan-in-cone` shows
+  reach only SI pins; the check then passed (9 of 9).
+- slack: setup -26.4 ps at SS on 5 endpoints, four of them slice inputs
+  wired straight into P2 to P5, and hold -5.3 ps at FF on 5 slice inputs
+  into P0 and P7. The top's clock reaches the partition pins 32.8 ps apart
+  at SS, where Table 3 asks one arrival and Table 14 allows 10 ps, and
+  these inputs carry that spread against their budgets. Each is a row of `signoff/pending`.
+- record: the figures of run `top_final_spine3`.
+
+With the changed entries and the new pending rows, a run of the failed
+and open checks with `--record` (crossings, slack, electrical, levels,
+and the checks whose figures it records) read crossings passed and
+slack, electrical and levels open, and wrote their seven figures to
+`runs/signoff.csv`; the full run's other figures lie within 2% of the
+recorded ones. A whole sign-off run with these changes has not been
+made. The own checks ran on both final netlists:
+scan shift through all 36 chains, BIST on the netlists, port buffers, the
+scan-in cone and IR drop pass; flat timing and the level report fail,
+each a row of `signoff/pending`.
+
+The layouts of the mended RTL are new runs of the whole flow, ECO stages
+included. The tree holds no ECO script or patch outside the flow, so none
+is left that the new layout does not need.
 
 RTL freeze was declared at commit 1dbada7. Three changes followed it, each
 for the reasons its commit and run record give:
@@ -151,6 +184,12 @@ Closed or changed in this pass (`runs/l2pc_port_defects.rst`):
 - Clean clones of commits 681aed9, eb12973 and fe7508e passed `.ci/run`
   with 14 of 14 checks, in about 22 minutes, 1,012 s and 970 s, beside the
   layouts.
+- The top of the RTL of record laid out (run `top_defects3`) and signed
+  off against the partition's final views, and the own checks run on both
+  final netlists; the crossing entries of the AHB synchronizers name the
+  crossing reset under `gated_by`, and the `scan_in` ports have an entry.
+- Clean clones of commits 2556cd0 and ea4fce6 passed `.ci/run` with 14 of
+  14 checks, in 1,008 s and about 17 minutes, beside the layouts.
 - The partition's misses of run `part_eco_leaves1` (setup -94.8 ps and
   slew on one rerouted input net, hold -8.1 ps from two sibling clock
   leaves): the final stage's second round of repairs now runs to its end,
@@ -163,25 +202,24 @@ cause:
 
 | Level | Check | Figure | Cause and next step |
 |---|---|---|---|
-| partition | slack | setup -39.6 ps at SS on 16 of 9,026 endpoints from `thru_dn_in` into `u_link.lane_dn[*]`; hold -5.6 ps at FF on 16 of them; output setup -12.0 ps on 6 of 624 outputs | the second round of the final stage routed the whole block again after its repairs, which were timed on the ECO's wires (worst input net 126 ps of wire, 384 ps of slew at the D pin); the outputs run from the down lane's registers through the hold buffers for the output hold budget of -40 ps at FF. Next: a second round whose route keeps the repaired wires, then a repair that trades the hold buffers' delay against the outputs' setup (run `part_defects3`) |
+| partition | slack | setup -39.6 ps at SS on 16 of 9,026 endpoints from `thru_dn_in` into `u_link.lane_dn[*]`; hold -5.6 ps at FF on 16 of them; output setup -12.0 ps on 6 of 624 outputs | the second round of the final stage routed the whole block again after its repairs, which were timed on the ECO's wires (worst input net 126 ps of wire, 384 ps of slew at the D pin); the outputs run from the down lane's registers through the hold buffers for the output hold budget of -40 ps at FF. Next: a second round whose route keeps the repaired wires, with the hold repair after the long-net buffers, then a repair that trades the hold buffers' delay against the outputs' setup (run `part_defects3`) |
 | partition | electrical | slew up to 462 ps on 23 pins at SS (`wire2602/A`) | long nets of the second round's full route that its repairs had not seen (run `part_defects3`) |
-| top | slack | setup -13.2 ps on 30 inputs, -47.6 ps on two `scan_in` paths | run `top_final_spine3`, of the RTL before the repairs; the `scan_in` paths are no longer timed in func mode; the top of the mended RTL (run `top_defects2`) had not reached its sign-off |
-| top | electrical | slew up to 436 ps on 51 pins; 1,464 ports without a buffer | logic pins that the top's ECO stage of that run (threshold swaps only) did not repair; the slcN ports that the partition buffers itself (`make port-buffer-check` passes), which the check does not see (a `tool:` row) |
+| top | slack | setup -26.4 ps at SS on 5 endpoints (`slc4_req_ready`, `slc5_req_ready`); hold -5.3 ps at FF on 5 (`slc7_upd_tag[15]`) | slice inputs wired straight to partition pins, against partition clocks that reach the pins 32.8 ps apart at SS, where Table 14 allows 10 ps (P4 and P5 earliest, P0 and P7 latest). Next: balance the partitions' clock delay chains on the routed top (run `top_defects3`) |
+| top | electrical | slew up to 327 ps on 19 pins at SS (348 ps at FF); 1,464 ports without a buffer | pins on the wires of the ECO stage's full route, which its repairs had timed on the route stage's wires; the slcN ports that the partition buffers itself (`make port-buffer-check` passes), which the check does not see (a `tool:` row, tried again on this run) |
 | top | levels | the partition's run does not pass | the partition's slack and electrical rows |
-| both | flat timing | ports -82.3 ps setup at SS on 367 endpoints; hold -9.3 ps at FF on 22 up-link paths into the top | on the layouts of runs `part_eco_full1` and `top_final_spine3`: the port budgets counted from the mean over every register, partitions included (about 24 ps later than the top's own), and the hold that the partition's view hid (above); in shift mode check_setup leaves 25,362 endpoints behind clock gates unconstrained (`runs/flat_timing.rst`) |
+| both | flat timing | ports -67.1 ps setup at SS on 926 endpoints; one top path -0.2 ps; hold -4.1 ps at FF on 88 endpoints inside each partition and -10.4 ps on 69 slice inputs into P0 and P7 | on the layouts of runs `part_defects3` and `top_defects3`: the port budgets counted from the mean over every register, partitions included; hold inside the partitions a few ps worse flat than alone, as the partition's own sign-off already misses hold; the partition clock spread of the top's slack row, which also puts P4 and P5 20.4 and 23.9 ps early at FF against Table 14's 15 ps; in shift mode check_setup leaves 25,602 endpoints behind clock gates unconstrained |
+| partition | level report | utilization 58.2% of the core, over the band of 48 to 58% | the cells grew from 53.0% at freeze through the tree, the hold repair and the ECO and final rounds (`make level-report`) |
 
 Open, in the order of the next work:
 
 - The partition's second round of repairs in the final stage: a route
-  that keeps the wires on which its repairs were timed, and the misses of
-  run `part_defects3` (input setup and hold on the down lane, output setup
+  that keeps the wires on which its repairs were timed, with the hold
+  repair after the buffers on long nets, and the misses of run
+  `part_defects3` (input setup and hold on the down lane, output setup
   behind the hold buffers, slew on long nets).
-- The top of the RTL of commit 8fd9a68: its ECO and final stages on the
-  partition's final views (`make -o part-abstract top-final`, about 2 h),
-  its sign-off (the `tool:` row of `port_buffers` tried again there), and
-  the own checks on both final netlists: `make flat-timing scan-shift
-  bist-gates level-report ir-drop`. The top's pending rows above are those
-  of run `top_final_spine3` until then.
+- The top's clock to the partitions: balance the delay chains in front of
+  each partition's clock pin on the routed top, so that the slice inputs
+  keep their budgets; then the top's slew on the full route's wires.
 - The partition's tree, 274.0 ps against the 85 ps of Table 14 (255.8 ps
   in run `part_defects2`). The
   builder hangs every register six or seven `BUFx12` stages behind the
@@ -224,6 +262,10 @@ design:
   only through the top.
 - The top's own logic came out at about 29,000 cells routed against the
   plan's 16,000.
+- In `flow/common/route_eco.tcl` the buffers halfway on long nets come
+  after the hold repair, so that they can undo it where they shorten a
+  path at FF (hold -5.6 to -22.5 ps in a trial on the partition, run
+  `part_round3_try1`), and nothing in the stage repairs hold after them.
 - Shift-mode flat timing leaves the registers behind clock gates untimed,
   since sta gives a gate whose SE is held at 1 no rising edge.
 
