@@ -453,7 +453,10 @@ and record with ``--record`` (out folder ``build/signoff/top5_rec``)
 read passed, open, open, open and passed (clocks, constrained, exceptions,
 sdc) and wrote the seven figures of those checks to ``runs/signoff.csv``;
 the others of the full run lie within 2% of the recorded ones. A whole
-run with the new entries and rows has not been made.
+run with the new entries and rows (``signoff run signoff/l2pc_top.toml -j
+7``, 35 min, commit 901f839, out folder ``build/signoff/l2pc_top6``) then
+ended in SIGNOFF OPEN, with 27 checks passed and slack, electrical and
+levels open on their rows.
 
 The own checks on the final netlists of both runs (at commit ea4fce6):
 

@@ -131,8 +131,10 @@ and open checks with `--record` (crossings, slack, electrical, levels,
 and the checks whose figures it records) read crossings passed and
 slack, electrical and levels open, and wrote their seven figures to
 `runs/signoff.csv`; the full run's other figures lie within 2% of the
-recorded ones. A whole sign-off run with these changes has not been
-made. The own checks ran on both final netlists:
+recorded ones. A whole sign-off run with them (`signoff run
+signoff/l2pc_top.toml -j 7`, 35 min, at commit 901f839) then ended in
+SIGNOFF OPEN: 27 checks passed, and slack, electrical and levels are open
+on their pending rows. The own checks ran on both final netlists:
 scan shift through all 36 chains, BIST on the netlists, port buffers, the
 scan-in cone and IR drop pass; flat timing and the level report fail,
 each a row of `signoff/pending`.
@@ -188,8 +190,9 @@ Closed or changed in this pass (`runs/l2pc_port_defects.rst`):
   off against the partition's final views, and the own checks run on both
   final netlists; the crossing entries of the AHB synchronizers name the
   crossing reset under `gated_by`, and the `scan_in` ports have an entry.
-- Clean clones of commits 2556cd0 and ea4fce6 passed `.ci/run` with 14 of
-  14 checks, in 1,008 s and about 17 minutes, beside the layouts.
+- Clean clones of commits 2556cd0, ea4fce6 and 901f839 passed `.ci/run`
+  with 14 of 14 checks, in 1,008 s, about 17 minutes and 854 s, beside
+  the layouts and sign-off runs.
 - The partition's misses of run `part_eco_leaves1` (setup -94.8 ps and
   slew on one rerouted input net, hold -8.1 ps from two sibling clock
   leaves): the final stage's second round of repairs now runs to its end,
