@@ -130,6 +130,15 @@ top-eco: top-route part-abstract
 top-final: top-eco part-abstract
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/eco,$(TOP_RESULTS)/6_final.gds,do-finish do-gds)
 
+# Clock arrival at each partition pin on the final database and the
+# partition's final views, with its delay chain and the slack of its slice
+# inputs (flow/l2pc_top/partition_clocks.tcl); a report that writes nothing
+.PHONY: top-partition-clocks
+top-partition-clocks:
+	set -o pipefail; $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/partition_clocks.tcl) \
+	  TOP_PART_VIEWS=$(abspath build/l2pc_part/views) RUN_LOG_NAME_STEM=partition_clocks \
+	  | grep '^partition_clocks:'
+
 # The outline is the one the last top-floorplan derived. BUMP_FORMAT=toml
 # prints the sign-off feed points instead of the map.
 BUMP_FORMAT ?=

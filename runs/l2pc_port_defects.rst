@@ -400,8 +400,8 @@ detailed route to 0 violations in 2 h 40 min beside the partition.
 ------------------------------------
 
 Run ``top_defects3`` went on with ``make -o part-abstract top-final`` on
-the final views of ``part_defects3`` (7 threads, 1 h 57 min; a first start
-in the previous session was stopped by its end):
+the final views of ``part_defects3`` (7 threads, 1 h 57 min; an earlier start
+was stopped with the machine before its end):
 
 =============================  ===========================================
 Step                           Result
@@ -445,6 +445,32 @@ simulation among them) and three failed:
   port budget against its partition's clock, and those clocks reach the
   pins 32.8 ps apart at SS: P4 and P5 earliest, P0 and P7 latest;
 * record: the figures of run ``top_final_spine3``.
+
+The slice inputs' slack follows the clock arrival at their partition's
+pin. ``make top-partition-clocks`` (``flow/l2pc_top/partition_clocks.tcl``,
+38 s), which reads the final database with the final views and the
+extracted parasitics at each corner, as sign-off does (the flow's final
+report reads the tree views instead), gave:
+
+=========  ==============  =========  ==========  =============  ===========
+Partition  Delay chain     Stages     Pin at SS   Pin at FF      Slice in,
+                                      (ps)        (ps)           setup/hold
+=========  ==============  =========  ==========  =============  ===========
+P0         u_part3_lane2   0          398.4       277.8          +13.4/-2.3
+P1         u_part3_lane1   3          397.1       262.4          +11.6/+13.5
+P2         u_part3_lane0   5          369.3       230.8          -15.5/+46.4
+P3         u_part3_clock   5          384.1       247.2          -2.5/+28.4
+P4         u_part4_clock   6          356.3       222.0          -28.7/+54.9
+P5         u_part4_lane0   5          355.6       220.4          -28.6/+57.1
+P6         u_part4_lane1   3          388.9       256.4          +3.6/+19.7
+P7         u_part4_lane2   0          400.7       279.8          +15.5/-4.5
+=========  ==============  =========  ==========  =============  ===========
+
+The chains were balanced at the tree stage on the partition's tree views,
+on which the final report reads P0's pin at 362.2 ps and P7's at 364.5 ps
+at SS; on the final views P0 and P7, behind three lanes and with no stage
+of their own, are the latest, 45 ps after P5. The early side cannot be pulled in, so the
+fix is more stages for P1 to P6 and for the top's register tree.
 
 The electrical rows (19 slew pins at SS, worst 327 ps; port buffers, a
 ``tool:`` row) and levels stand open. With the new pending rows, a run of

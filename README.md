@@ -207,7 +207,7 @@ cause:
 |---|---|---|---|
 | partition | slack | setup -39.6 ps at SS on 16 of 9,026 endpoints from `thru_dn_in` into `u_link.lane_dn[*]`; hold -5.6 ps at FF on 16 of them; output setup -12.0 ps on 6 of 624 outputs | the second round of the final stage routed the whole block again after its repairs, which were timed on the ECO's wires (worst input net 126 ps of wire, 384 ps of slew at the D pin); the outputs run from the down lane's registers through the hold buffers for the output hold budget of -40 ps at FF. Next: a second round whose route keeps the repaired wires, with the hold repair after the long-net buffers, then a repair that trades the hold buffers' delay against the outputs' setup (run `part_defects3`) |
 | partition | electrical | slew up to 462 ps on 23 pins at SS (`wire2602/A`) | long nets of the second round's full route that its repairs had not seen (run `part_defects3`) |
-| top | slack | setup -26.4 ps at SS on 5 endpoints (`slc4_req_ready`, `slc5_req_ready`); hold -5.3 ps at FF on 5 (`slc7_upd_tag[15]`) | slice inputs wired straight to partition pins, against partition clocks that reach the pins 32.8 ps apart at SS, where Table 14 allows 10 ps (P4 and P5 earliest, P0 and P7 latest). Next: balance the partitions' clock delay chains on the routed top (run `top_defects3`) |
+| top | slack | setup -26.4 ps at SS on 5 endpoints (`slc4_req_ready`, `slc5_req_ready`); hold -5.3 ps at FF on 5 (`slc7_upd_tag[15]`) | slice inputs wired straight to partition pins, against partition clocks that reach the pins 45.1 ps apart at SS on the final views, where Table 14 allows 10 ps (P4 and P5 earliest, P0 and P7 latest): the top's delay chains were balanced at its tree stage on the partition's tree views, whose clock lane arcs are shorter. Next: more delay stages for P1 to P6 and the top's registers on the final views (run `top_defects3`) |
 | top | electrical | slew up to 327 ps on 19 pins at SS (348 ps at FF); 1,464 ports without a buffer | pins on the wires of the ECO stage's full route, which its repairs had timed on the route stage's wires; the slcN ports that the partition buffers itself (`make port-buffer-check` passes), which the check does not see (a `tool:` row, tried again on this run) |
 | top | levels | the partition's run does not pass | the partition's slack and electrical rows |
 | both | flat timing | ports -67.1 ps setup at SS on 926 endpoints; one top path -0.2 ps; hold -4.1 ps at FF on 88 endpoints inside each partition and -10.4 ps on 69 slice inputs into P0 and P7 | on the layouts of runs `part_defects3` and `top_defects3`: the port budgets counted from the mean over every register, partitions included; hold inside the partitions a few ps worse flat than alone, as the partition's own sign-off already misses hold; the partition clock spread of the top's slack row, which also puts P4 and P5 20.4 and 23.9 ps early at FF against Table 14's 15 ps; in shift mode check_setup leaves 25,602 endpoints behind clock gates unconstrained |
@@ -220,9 +220,12 @@ Open, in the order of the next work:
   repair after the buffers on long nets, and the misses of run
   `part_defects3` (input setup and hold on the down lane, output setup
   behind the hold buffers, slew on long nets).
-- The top's clock to the partitions: balance the delay chains in front of
-  each partition's clock pin on the routed top, so that the slice inputs
-  keep their budgets; then the top's slew on the full route's wires.
+- The top's clock to the partitions: the delay chains in front of each
+  partition's clock pin were balanced on the tree views; on the final
+  views P0 and P7, which have no stages, arrive 45 ps after P5. P1 to P6
+  and the top's register tree need more stages, either by a clock ECO on
+  the routed top or by the top's tree stage on the final views; then the
+  top's slew on the full route's wires.
 - The partition's tree, 274.0 ps against the 85 ps of Table 14 (255.8 ps
   in run `part_defects2`). The
   builder hangs every register six or seven `BUFx12` stages behind the
@@ -269,6 +272,10 @@ design:
   after the hold repair, so that they can undo it where they shorten a
   path at FF (hold -5.6 to -22.5 ps in a trial on the partition, run
   `part_round3_try1`), and nothing in the stage repairs hold after them.
+- The top's final report reads the partition's tree views, on which its
+  clock tree was balanced, not the final views that its ECO stage and
+  sign-off read, so its slack (-11.8 ps in run `top_defects3`) is not
+  sign-off's (-26.4 ps).
 - Shift-mode flat timing leaves the registers behind clock gates untimed,
   since sta gives a gate whose SE is held at 1 no rising edge.
 
@@ -303,6 +310,7 @@ The project needs the machine's installed tools and no others:
 | `make signoff` | `make handoff`, sign-off of both levels and the own checks below |
 | `make flat-timing` | flat timing of both netlists with each level's SPEF, both modes and corners |
 | `make scan-shift`, `make bist-gates` | scan shift through all 36 chains and the BIST run on the netlists |
+| `make top-partition-clocks` | the clock arrival at each partition pin on the final top and the partition's final views, with the delay chain in front of it and the slack of the slice inputs |
 | `make level-report`, `make ir-drop` | utilization, channels and SLVT share; IR drop at 1.25 times peak power with the drop maps |
 | `make ir-drop-verdict` | the verdict of the last `make ir-drop` from its logs, which `make signoff` takes, since `make handoff` has run the analysis for the views |
 | `make pictures` | the layout pictures in `doc/images` |
