@@ -139,6 +139,15 @@ top-partition-clocks:
 	  TOP_PART_VIEWS=$(abspath build/l2pc_part/views) RUN_LOG_NAME_STEM=partition_clocks \
 	  | grep '^partition_clocks:'
 
+# A trial of more delay stages in the partitions' clock chains on the final
+# top, timed as an estimate (flow/l2pc_top/clock_trim_trial.tcl); it writes
+# nothing and is no stage of the flow
+.PHONY: top-clock-trim-trial
+top-clock-trim-trial:
+	set -o pipefail; $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/clock_trim_trial.tcl) \
+	  TOP_PART_VIEWS=$(abspath build/l2pc_part/views) RUN_LOG_NAME_STEM=clock_trim_trial \
+	  | grep -A40 '^clock_trim_trial:'
+
 # The outline is the one the last top-floorplan derived. BUMP_FORMAT=toml
 # prints the sign-off feed points instead of the map.
 BUMP_FORMAT ?=

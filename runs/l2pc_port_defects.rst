@@ -472,6 +472,20 @@ at SS; on the final views P0 and P7, behind three lanes and with no stage
 of their own, are the latest, 45 ps after P5. The early side cannot be pulled in, so the
 fix is more stages for P1 to P6 and for the top's register tree.
 
+``make top-clock-trim-trial`` (``flow/l2pc_top/clock_trim_trial.tcl``, run
+``top_clock_trim_trial1``, 52 s, an estimate that writes nothing) adds a
+``BUFx10`` after each chain's last stage for every 22 ps that its pin
+arrives before the latest (one each for P2, P3 and P6, two each for P4
+and P5), trims their sizes, and times the result with the new nets
+unextracted. The pins then arrive at 393.8 to 403.9 ps at SS, and the
+slice inputs of every partition meet setup by 7.5 ps or more. Hold at
+FF stays at -2.3 and -4.5 ps into P0 and P7, whose pins are unchanged
+(277.8 and 279.8 ps against 244.8 to 264.9 for the others), and the
+worst setup elsewhere becomes -1.4 ps, into ``u_snoop_port0.fifo[6]``.
+So the stages close the setup side; the hold side needs the reference
+that the slice inputs count from, the top's registers, a few ps later at
+FF, which costs setup at the slice inputs, or P0 and P7 earlier.
+
 The electrical rows (19 slew pins at SS, worst 327 ps; port buffers, a
 ``tool:`` row) and levels stand open. With the new pending rows, a run of
 crossings, slack, electrical, levels, exceptions, constrained, sdc, clocks

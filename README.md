@@ -190,9 +190,9 @@ Closed or changed in this pass (`runs/l2pc_port_defects.rst`):
   off against the partition's final views, and the own checks run on both
   final netlists; the crossing entries of the AHB synchronizers name the
   crossing reset under `gated_by`, and the `scan_in` ports have an entry.
-- Clean clones of commits 2556cd0, ea4fce6, 901f839 and 9068247 passed
-  `.ci/run` with 14 of 14 checks, in 1,008 s, about 17 minutes, 854 s and
-  842 s, beside the layouts and sign-off runs.
+- Clean clones of commits 2556cd0, ea4fce6, 901f839, 9068247 and a95ca6e
+  passed `.ci/run` with 14 of 14 checks, in 1,008 s, about 17 minutes,
+  854 s, 842 s and 846 s, beside the layouts and sign-off runs.
 - The partition's misses of run `part_eco_leaves1` (setup -94.8 ps and
   slew on one rerouted input net, hold -8.1 ps from two sibling clock
   leaves): the final stage's second round of repairs now runs to its end,
@@ -224,8 +224,12 @@ Open, in the order of the next work:
   partition's clock pin were balanced on the tree views; on the final
   views P0 and P7, which have no stages, arrive 45 ps after P5. P1 to P6
   and the top's register tree need more stages, either by a clock ECO on
-  the routed top or by the top's tree stage on the final views; then the
-  top's slew on the full route's wires.
+  the routed top or by the top's tree stage on the final views. A trial
+  of seven stages (`make top-clock-trim-trial`, an estimate) brought the
+  pins within 10.1 ps at SS and every slice input's setup to +7.5 ps or
+  more, and left hold at P0 and P7 at -2.3 and -4.5 ps
+  (`runs/l2pc_port_defects.rst`, section 3.3). Then the top's slew on
+  the full route's wires.
 - The partition's tree, 274.0 ps against the 85 ps of Table 14 (255.8 ps
   in run `part_defects2`). The
   builder hangs every register six or seven `BUFx12` stages behind the
@@ -311,6 +315,7 @@ The project needs the machine's installed tools and no others:
 | `make flat-timing` | flat timing of both netlists with each level's SPEF, both modes and corners |
 | `make scan-shift`, `make bist-gates` | scan shift through all 36 chains and the BIST run on the netlists |
 | `make top-partition-clocks` | the clock arrival at each partition pin on the final top and the partition's final views, with the delay chain in front of it and the slack of the slice inputs |
+| `make top-clock-trim-trial` | a trial of more delay stages in the partitions' clock chains on the final top, timed as an estimate; no stage of the flow |
 | `make level-report`, `make ir-drop` | utilization, channels and SLVT share; IR drop at 1.25 times peak power with the drop maps |
 | `make ir-drop-verdict` | the verdict of the last `make ir-drop` from its logs, which `make signoff` takes, since `make handoff` has run the analysis for the views |
 | `make pictures` | the layout pictures in `doc/images` |
