@@ -12,28 +12,35 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(TOP_FLOW_DIR)/report.tcl
 foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef }
+source $::env(TOP_FLOW_DIR)/partition_clock_lib.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
-set chains {u_part0 u_part3_lane2 u_part1 u_part3_lane1 u_part2 u_part3_lane0 u_part3 u_part3_clock u_part4 u_part4_clock u_part5 u_part4_lane0 u_part6 u_part4_lane1 u_part7 u_part4_lane2}
 set stage_master [$db findMaster BUFx10_ASAP7_75t_L]
 set trim {}
 foreach size {2 3 4 4f 5 6f 8 10 12} { lappend trim [$db findMaster BUFx${size}_ASAP7_75t_L] }
 
-# New BUFx10 after the last stage of a partition's delay chain, which
-# takes that stage's loads, placed on it (an estimate: the new nets have
-# no parasitics, the others keep their extracted ones)
-set count 0
-proc add_stage {partition chain} {
-  global block stage_master count
-  set tail ""
-  foreach inst [$block getInsts] {
-    if {![string match "${chain}_delay_*" [$inst getName]] && ![string match "trial_${partition}_*" [$inst getName]]} continue
-    set loads [[[$inst findITerm Y] getNet] getITerms]
-    set other 0
-    foreach it $loads { set n [[$it getInst] getName]; if {$it ne [$inst findITerm Y] && ![string match "${chain}_delay_*" $n] && ![string match "trial_${partition}_*" $n]} { set other 1 } }
-    if {$other} { set tail $inst }
+# The last stage of each chain: the one whose output drives a load that is
+# not a stage of the chain
+set tails {}
+foreach {partition chain} $::partition_chains {
+  set stages [chain_stages $chain]
+  foreach stage $stages {
+    set output [$stage findITerm Y]
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm ne $output && [[$iterm getInst] getName] ni [lmap s $stages {$s getName}]} { dict set tails $partition $stage }
+    }
   }
-  if {$tail eq ""} { error "no tail stage for $chain" }
+}
+
+# New BUFx10 after the last stage of a partition's delay chain, which
+# takes that stage's loads, placed on it, and becomes the last stage (an
+# estimate: the new nets have no parasitics, the others keep their
+# extracted ones)
+set count 0
+proc add_stage {partition} {
+  global block stage_master count tails
+  if {![dict exists $tails $partition]} { error "clock_trim_trial: no last stage in the chain of $partition" }
+  set tail [dict get $tails $partition]
   set net [[$tail findITerm Y] getNet]
   set stage [odb::dbInst_create $block $stage_master trial_${partition}_$count]
   set new [odb::dbNet_create $block trial_net_${partition}_$count]
@@ -47,31 +54,21 @@ proc add_stage {partition chain} {
   lassign [$tail getLocation] x y
   $stage setLocation $x $y
   $stage setPlacementStatus PLACED
+  dict set tails $partition $stage
   return $stage
 }
-proc arrivals {} { sta::worst_slack_cmd max; return [partition_clock_arrivals] }
-proc slice {partition} {
-  set number [string range $partition 6 end]
-  set inputs {}
-  foreach port [get_ports slc${number}_*] { if {[get_property $port direction] eq "input"} { lappend inputs $port } }
-  sta::worst_slack_cmd max
-  set s [get_property [lindex [find_timing_paths -from $inputs -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
-  set h [get_property [lindex [find_timing_paths -from $inputs -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
-  return [list $s $h]
-}
-set a [arrivals]
+set a [partition_clock_arrivals]
 set target [tcl::mathfunc::max {*}[dict values [dict get $a slow]]]
 puts "clock_trim_trial: target $target"
 set added {}
-foreach {p chain} $chains {
+foreach {p chain} $::partition_chains {
   set need [expr {$target - [dict get $a slow $p]}]
   set n [expr {int(round($need / 22.0))}]
   set stages {}
-  for {set i 0} {$i < $n} {incr i} { lappend stages [add_stage $p $chain] }
+  for {set i 0} {$i < $n} {incr i} { lappend stages [add_stage $p] }
   dict set added $p $stages
   puts "clock_trim_trial: $p need $need stages $n"
 }
-set a [arrivals]
 # trim: each stage of a partition, best master for the slow-corner target
 for {set round 0} {$round < 2} {incr round} {
   dict for {p stages} $added {
@@ -79,7 +76,7 @@ for {set round 0} {$round < 2} {incr round} {
       set best ""
       foreach m $trim {
         $st swapMaster $m
-        set t [dict get [arrivals] slow $p]
+        set t [dict get [partition_clock_arrivals] slow $p]
         set off [expr {abs($t - $target)}]
         if {$best eq "" || $off < [lindex $best 0]} { set best [list $off $m] }
       }
@@ -87,9 +84,9 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
 }
-set a [arrivals]
-foreach {p chain} $chains {
-  lassign [slice $p] s h
+set a [partition_clock_arrivals]
+foreach {p chain} $::partition_chains {
+  lassign [slice_input_slack $p] s h
   puts [format "clock_trim_trial: %s stages %d pin %.1f slow %.1f fast slice setup %.1f hold %.1f" $p [llength [dict get $added $p]] [dict get $a slow $p] [dict get $a fast $p] $s $h]
 }
 puts "clock_trim_trial: worst setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]"
