@@ -417,7 +417,7 @@ Swaps on that result           extracted -32.5 / -1.7 ps; 39 SLVT swaps
 Final report                   setup -11.8 ps (TNS -186.2), hold +7.6 ps;
                                29,890 cells, 4,176.8 um2; partition clock
                                pins 353.1 to 385.9 ps at SS, 218.8 to
-                               249.1 ps at FF
+                               249.1 ps at FF, on the tree views
 =============================  ===========================================
 
 Its sign-off (``signoff run signoff/l2pc_top.toml -j 8``, signoff 1.6d,
@@ -443,7 +443,8 @@ simulation among them) and three failed:
   ``slc7_upd_tag[23]``, ``slc0_upd_tag[15]``, ``slc0_upd_valid``). Each is
   a slice input wired straight to its partition pin, so its slack is the
   port budget against its partition's clock, and those clocks reach the
-  pins 32.8 ps apart at SS: P4 and P5 earliest, P0 and P7 latest;
+  pins 45.1 ps apart at SS on the final views (below): P4 and P5
+  earliest, P0 and P7 latest;
 * record: the figures of run ``top_final_spine3``.
 
 The slice inputs' slack follows the clock arrival at their partition's

@@ -83,7 +83,7 @@ top_defects1,2026-12-25,l2pc_top,"5457059 (make top-route TOP_CORES=7 on the tre
 part_defects2,2026-12-25,l2pc_part,"5457059 RTL, scripts of 8d9cc26 (make part-tree-views, then make part-abstract, PART_CORES=7)",final,-14.8,-42.0,8.7,0,0,30942,4424.7,"repeats part_defects1 through the second round's router; stopped on nine unguided hold-buffer nets of the lane inputs, mended in route_eco.tcl (whole-block global route when a net to route has no guide) and the final stage run again: 148 nets routed to 0, final report -13.6 ps; sign-off OPEN, 28 passed, one pending row: output setup -14.8 ps at SS on 5 of 624 thru_dn_out ports behind the down lane's hold buffers; clocks pass (mean arrival 255.8 ps, spread 41.3, port skew 23.3 ps); record l2pc_port_defects"
 top_defects2,2026-12-25,l2pc_top,"5457059 (make top-route TOP_CORES=7 on the tree views of part_defects2, then make top-final on its final views)",route,-2.3,,-2.0,0,0,,,"cts -3.7 / +9.9 ps; grt -2.3 / -2.0 ps; detailed route to 0 violations in about 3 h beside the partition; ECO repairs estimate +10.1 / +10.0 ps with 11 slew misses, full route in progress when recorded; record l2pc_port_defects"
 part_defects3,2026-12-25,l2pc_part,"8fd9a68 RTL; scripts of 8d9cc26 through the ECO stage, final stage with cae7864 to 15957f0 (make part-tree-views, then make part-abstract, PART_CORES=7)",final,-39.6,-171.0,-5.6,0,0,31840,4533.3,"six port repairs; tree views in 12 min (cts -5.7 / +10.0 ps); grt -9.3 / +8.1 ps; route to 0 violations in about 1 h 5; ECO 35 swaps, estimate +2.7 / +2.7 ps, full route to 0, extracted -52.7 ps, 51 swaps to -23.4 ps; final stage's second round stopped five times (RSZ-0074 twice, a crash in buffer removal, incremental routes stuck at 226 to 297 violations), then ran with a sizing-only setup repair and a full route: estimate +3.5 / +7.4 ps, extracted -63.9 ps, 74 swaps, final report -49.4 / -4.9 ps; sign-off FAIL on slack (setup -39.6 ps on 16 down-lane inputs, hold -5.6 ps at FF, outputs -12.0 ps on 6), electrical (23 slew pins, 462 ps) and record, 26 passed; open with the new pending rows; record l2pc_port_defects"
-top_defects3,2026-12-25,l2pc_top,"8fd9a68 (make top-route TOP_CORES=7 on the tree views of part_defects3, then make -o part-abstract top-final on its final views)",final,-26.4,-66.5,-5.3,0,0,29890,4176.8,"cts -8.8 / +10.0 ps; grt -2.0 / -5.1 ps (29,741 cells); detailed route to 0 violations in 2 h 40 beside the partition; ECO 499 swaps, repairs to -33.1 / -1.4 ps, full route to 0 in 1 h 46, extracted -32.5 / -1.7 ps, 39 swaps; final report -11.8 / +7.6 ps; sign-off FAIL on crossings (mended in the configuration, then 9 of 9), slack (setup -26.4 ps on 4 slice inputs and one top path, hold -5.3 ps at FF on 5 slice inputs, from a 32.8 ps spread of the partition clock pins at SS) and record, 25 passed; electrical (19 slew pins, port buffers) and levels open; a whole run with the new entries and rows at 901f839: SIGNOFF OPEN, 27 passed; record l2pc_port_defects"
+top_defects3,2026-12-25,l2pc_top,"8fd9a68 (make top-route TOP_CORES=7 on the tree views of part_defects3, then make -o part-abstract top-final on its final views)",final,-26.4,-66.5,-5.3,0,0,29890,4176.8,"cts -8.8 / +10.0 ps; grt -2.0 / -5.1 ps (29,741 cells); detailed route to 0 violations in 2 h 40 beside the partition; ECO 499 swaps, repairs to -33.1 / -1.4 ps, full route to 0 in 1 h 46, extracted -32.5 / -1.7 ps, 39 swaps; final report -11.8 / +7.6 ps; sign-off FAIL on crossings (mended in the configuration, then 9 of 9), slack (setup -26.4 ps on 4 slice inputs and one top path, hold -5.3 ps at FF on 5 slice inputs, from a 45.1 ps spread of the partition clock pins at SS on the final views) and record, 25 passed; electrical (19 slew pins, port buffers) and levels open; a whole run with the new entries and rows at 901f839: SIGNOFF OPEN, 27 passed; record l2pc_port_defects"
 part_round3_try1,2026-12-25,l2pc_part,"8fd9a68 RTL; a scratch copy of part_defects3's final-stage database, route_eco.tcl of 15957f0 in incremental mode with ECO_SETUP_SIZING_ONLY=1, margins 10 ps, 7 threads",eco,4.8,0.0,-22.5,,,33378,,"a third round of repairs, stopped before its detailed route; estimates: before -42.5 / -5.6 ps with 23 slew misses; sizing-only setup repair +3.1 ps; 172 hold buffers left hold at -5.6 ps; halfway buffers on 14 long nets made hold -22.5 ps; 15 new nets without a guide; record l2pc_port_defects"
 lane_mid1,2026-12-25,l2pc_part,"8fd9a68 RTL; floorplan of part_defects3; clock_keep.tcl and scan_stitch.tcl holding the 143 lane registers mid-way through global placement (not kept); make part-grt, 7 threads",grt,-31.5,-337.4,10.0,0,,31614,4522.2,"tree -19.0 / +9.6 ps; worst u_link.lane_dn[77] to thru_dn_out[198] through 66 um of wire; against part_defects3's -9.3 / +8.1 ps at global route; not kept; record l2pc_port_defects"
 top_clock_trim_trial1,2026-12-25,l2pc_top,"9068247 scripts plus flow/l2pc_top/clock_trim_trial.tcl (make top-clock-trim-trial) on the final top of top_defects3 and the final views of part_defects3",final (trial),-1.4,,-4.5,,,,,"an estimate that writes nothing: 7 BUFx10 delay stages (P2, P3, P6 one each, P4 and P5 two each), trimmed; partition pins 393.8 to 403.9 ps at SS (from 355.6 to 400.7); slice-input setup +7.5 ps or more at every partition; hold -2.3 and -4.5 ps into P0 and P7 unchanged; worst setup -1.4 ps into u_snoop_port0.fifo[6]; record l2pc_port_defects"

@@ -49,7 +49,7 @@ so every path through it is an estimate.
 | Partition utilization | 53% | 53.0% at freeze, 58.2% routed, over the level report's band of 48 to 58% | outline log, `signoff` run of `part_defects3`, `make level-report` |
 | Partition tree | 85 ps at SS (Table 14) | 274.0 ps at SS (mean of the register clock pins), spread 59.1 ps; port skew 30.4 ps | `signoff` run of `part_defects3` |
 | Partition clock-pin slew | 60 ps at typical | met on every register clock pin (the sign-off figure `clock_slew_ps` is 41.8) | `signoff` run of `part_defects3` |
-| Partition clock pins at the top | one arrival (Table 3), within 10 ps of each other (Table 14) | 353.1 to 385.9 ps at SS (32.8 ps apart), 218.8 to 249.1 ps at FF (flow's final report) | `top_defects3` |
+| Partition clock pins at the top | one arrival (Table 3), within 10 ps of each other (Table 14) | 355.6 to 400.7 ps at SS (45.1 ps apart), 220.4 to 279.8 ps at FF, on the partition's final views as sign-off reads them (the flow's final report, on the tree views, reads 353.1 to 385.9 ps) | `make top-partition-clocks` at commit 9068247 on `top_defects3` |
 | Top registers against the partitions' register mean | 15 ps (Table 14) | 2.3 ps at SS (top 622.5 ps, partitions 624.8 ps; routed, flat); the top's own skew 22.9 ps, port skew 10.3 ps, clock slew 32.9 ps | `make flat-timing`, `signoff` run of `top_defects3` |
 | Layers | partition to M6, top to M7, M8 and M9 for supply | routing, DRC and LVS clean at both levels | `signoff` runs of `part_defects3` and `top_defects3` |
 | Static IR drop | 3% per rail at 1.25 times peak power | VDD 1.623%, VSS 1.757% (partition 0.406% and 0.386%, top 1.217% and 1.371%) | `make ir-drop` on the layouts of `part_defects3` and `top_defects3` |
@@ -121,8 +121,8 @@ among them, and three failed:
   reach only SI pins; the check then passed (9 of 9).
 - slack: setup -26.4 ps at SS on 5 endpoints, four of them slice inputs
   wired straight into P2 to P5, and hold -5.3 ps at FF on 5 slice inputs
-  into P0 and P7. The top's clock reaches the partition pins 32.8 ps apart
-  at SS, where Table 3 asks one arrival and Table 14 allows 10 ps, and
+  into P0 and P7. The top's clock reaches the partition pins 45.1 ps apart
+  at SS on the final views, where Table 3 asks one arrival and Table 14 allows 10 ps, and
   these inputs carry that spread against their budgets. Each is a row of `signoff/pending`.
 - record: the figures of run `top_final_spine3`.
 
