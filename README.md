@@ -190,9 +190,10 @@ Closed or changed in this pass (`runs/l2pc_port_defects.rst`):
   off against the partition's final views, and the own checks run on both
   final netlists; the crossing entries of the AHB synchronizers name the
   crossing reset under `gated_by`, and the `scan_in` ports have an entry.
-- Clean clones of commits 2556cd0, ea4fce6, 901f839, 9068247 and a95ca6e
-  passed `.ci/run` with 14 of 14 checks, in 1,008 s, about 17 minutes,
-  854 s, 842 s and 846 s, beside the layouts and sign-off runs.
+- Clean clones of commits 2556cd0, ea4fce6, 901f839, 9068247, a95ca6e
+  and b02e719 passed `.ci/run` with 14 of 14 checks, in 1,008 s, about 17
+  minutes, 854 s, 842 s, 846 s and 845 s, beside the layouts and sign-off
+  runs.
 - The partition's misses of run `part_eco_leaves1` (setup -94.8 ps and
   slew on one rerouted input net, hold -8.1 ps from two sibling clock
   leaves): the final stage's second round of repairs now runs to its end,
