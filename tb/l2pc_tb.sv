@@ -1019,6 +1019,7 @@ module l2pc_tb;
   int slc_cmd_writes [8];
   int slc_fill_cycle [8];
   logic [3:0]  slc_forward_type [8];
+  logic [7:0]  slc_forward_set [8];
   logic [2:0]  slc_forward_way [8];
   logic [24:0] slc_forward_tag [8];
 
@@ -1075,6 +1076,7 @@ module l2pc_tb;
       if (seen_slc_snp_valid[n] === 1'b1 && seen_slc_snp_ready[n]) begin
         slc_forwards[n]++;
         slc_forward_type[n] = seen_slc_snp_type[n];
+        slc_forward_set[n]  = seen_slc_snp_set[n];
         slc_forward_way[n]  = seen_slc_snp_way[n];
         slc_forward_tag[n]  = seen_slc_snp_tag[n];
       end
@@ -2340,7 +2342,9 @@ module l2pc_tb;
     int          p, way, key;
     logic [4:0]  resp;
     int          lat;
-    $display("ecc: single and double errors by ECC_INJECT, write-back dropped by a later update to the way and kept with another way, double error on a dirty line during a walk");
+    logic [3:0]  snoop_types [8];
+    int          forwarded;
+    $display("ecc: single and double errors by ECC_INJECT, uncorrectable hits in ways 1 to 7, write-back dropped by a later update to the way and kept with another way, double error on a dirty line during a walk");
     watchdog_cycles = 40000;
     init_bench();
     wait_ready(8'hFF);
@@ -2411,6 +2415,63 @@ module l2pc_tb;
       if (c1[15:0] != c0[15:0] + 1 || c1[31:16] != c0[31:16] + 1)
         fail($sformatf("partition %0d: ECC_COUNT %h after one single and one double error, before %h", q, c1, c0));
     end
+
+    // uncorrectable hit in ways 1 to 7
+    // Way 0 of each set holds another line, so the uncorrectable way is not the
+    // only valid one. Every snoop type moves a line in M to another state, so the
+    // slice's SNP answer always writes the way.
+    snoop_types = '{SNP_READ_SHARED, SNP_READ_UNIQUE, SNP_CLEAN_SHARED, SNP_CLEAN_INVALID,
+                    SNP_READ_CLEAN, SNP_MAKE_INVALID, SNP_READ_NSD, SNP_READ_SHARED};
+    for (int q = 0; q < 8; q++) push_req(q % 4, slice_line(q, 6, 70 + q, 40 + q), OP_PREFETCH);
+    wait_quiet();
+    forwarded = 0;
+    for (int q = 0; q < 8; q++) begin
+      int          set, target, port, forwards, errors_before, t0;
+      logic [1:0]  next;
+      logic [32:0] line, other;
+      string       where;
+      set    = 70 + q;
+      target = 1 + q % 7;
+      port   = q % 2;
+      next   = snoop_next(snoop_types[q], ST_M);
+      line   = slice_line(q, 7, set, 30 + q);
+      other  = slice_line(q, 5, set, 50 + q);
+      where  = $sformatf("partition %0d set %0d way %0d", q, set, target);
+      errors_before = errors;
+
+      // dirty line in the target way, double error on its fill
+      reg_read(REG_ECC_COUNT, c0);
+      reg_write(REG_ECC_INJECT, 32'h1 | (q << 1) | ((4 * q) << 4) | ((33 - q) << 10) | (1 << 16));
+      slc_force_victim[q] = target;
+      push_req(q % 4, line, OP_WRITE);
+      wait_quiet();
+      slc_force_victim[q] = -1;
+      if (slice_st[q][set][target] != ST_M || slice_tag[q][set][target] != line[32:8])
+        fail($sformatf("%s: line %h not placed in the way", where, line));
+
+      // hit on the uncorrectable way alone
+      forwards = slc_forwards[q];
+      expect_snoop(port, line, snoop_types[q], snoop_resp(snoop_types[q], ST_M, 1), {where, ": snoop hitting only an uncorrectable way"});
+      t0 = cycle;
+      while (slc_forwards[q] == forwards && cycle - t0 < 100) @(posedge core_clk);
+      if (slc_forwards[q] - forwards != 1)
+        fail($sformatf("%s: %0d forwards to slice %0d for the uncorrectable hit, expected 1", where, slc_forwards[q] - forwards, q));
+      else if (slc_forward_set[q] != set || slc_forward_way[q] != target || slc_forward_tag[q] != line[32:8])
+        fail($sformatf("%s: uncorrectable hit forwarded with set %0d way %0d tag %h, expected set %0d way %0d tag %h",
+                       where, slc_forward_set[q], slc_forward_way[q], slc_forward_tag[q], set, target, line[32:8]));
+      wait_quiet();
+      if (slice_state_of(q, line) != next)
+        fail($sformatf("%s: slice left the line in %s, expected %s", where, state_name(slice_state_of(q, line)), state_name(next)));
+
+      // way rewritten by the SNP answer
+      expect_snoop(1 - port, line, SNP_READ_ONCE, snoop_resp(SNP_READ_ONCE, next, 0), {where, ": line after the SNP answer"});
+      expect_snoop(port, other, SNP_READ_ONCE, 5'b00000, {where, ": miss after the SNP answer"});
+      reg_read(REG_ECC_COUNT, c1);
+      if (c1[31:16] != c0[31:16] + 1 || c1[15:0] != c0[15:0])
+        fail($sformatf("%s: ECC_COUNT went from %h to %h over three snoops, expected one more uncorrectable", where, c0, c1));
+      if (errors == errors_before) forwarded++;
+    end
+    $display("ecc: %0d of 8 snoops hitting only an uncorrectable way forwarded to that way and cleared by the SNP answer", forwarded);
     reg_write(REG_IRQ_STATUS, 32'h1F);
 
     // write-back dropped when the way is rewritten between read and write-back
