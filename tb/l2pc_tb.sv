@@ -1010,6 +1010,7 @@ module l2pc_tb;
   int wb_count [8];
   int wb_force_count [8];
   int wb_drains [8];
+  int wb_drain_cycle [8];
   int wb_force_set [8];
   int wb_force_way [8];
   int slc_deliveries [8];
@@ -1038,7 +1039,7 @@ module l2pc_tb;
   task automatic clear_wb_monitor();
     for (int n = 0; n < 8; n++) begin
       wb_first[n] = -1; wb_last[n] = -1; wb_count[n] = 0; wb_force_count[n] = 0; wb_drains[n] = 0;
-      wb_force_set[n] = -1; wb_force_way[n] = -1;
+      wb_drain_cycle[n] = -1; wb_force_set[n] = -1; wb_force_way[n] = -1;
     end
   endtask
 
@@ -1060,8 +1061,10 @@ module l2pc_tb;
         if (verbose && (wb_count[n] < 3 || seen_slc_wb_drain[n] || seen_slc_wb_force[n]))
           note($sformatf("slice %0d command set %0d way %0d tag %h force %0d drain %0d", n, seen_slc_wb_set[n],
                          seen_slc_wb_way[n], seen_slc_wb_tag[n], seen_slc_wb_force[n], seen_slc_wb_drain[n]));
-        if (seen_slc_wb_drain[n]) wb_drains[n]++;
-        else begin
+        if (seen_slc_wb_drain[n]) begin
+          wb_drains[n]++;
+          wb_drain_cycle[n] = cycle;
+        end else begin
           if (wb_first[n] < 0) wb_first[n] = cycle;
           wb_last[n] = cycle;
           wb_count[n]++;
@@ -1555,6 +1558,61 @@ module l2pc_tb;
                      r, codes, elapsed));
       wait_move_done();
       for (int n = 0; n < 8; n++) slc_cmd_upd_delay[n] = 0;
+    end
+
+    // The commands of all moving lines and the closing drain fit in the default queue of 24,
+    // so on release they reach the slice one a cycle. The slice is kept always ready with no
+    // command delay, so that its own four-entry command FIFO never stalls the port.
+    begin
+      localparam int MOVING_LINES = 22;
+      int          p, t0, released, ready_pct, cmd_delay;
+      logic [32:0] held_lines [MOVING_LINES];
+      p = 6;
+      $display("walk: slice %0d holds its command port through a pass of %0d commands in sets 0 to 2, then takes them and the closing drain",
+               p, MOVING_LINES);
+      for (int i = 0; i < MOVING_LINES; i++) begin
+        held_lines[i] = make_line(62, i / 8, 5000 + i);
+        push_req(i % 4, held_lines[i], (i % 2) ? OP_WRITE : OP_READ_UNIQUE);
+      end
+      wait_quiet();
+      count = 0;
+      for (int i = 0; i < MOVING_LINES; i++) if (slice_state_of(p, held_lines[i]) != ST_I) count++;
+      if (count != MOVING_LINES)
+        fail($sformatf("walk setup: slice %0d holds %0d of %0d lines of bucket 62", p, count, MOVING_LINES));
+
+      ready_pct = slc_wb_ready_pct[p];
+      cmd_delay = slc_cmd_delay[p];
+      slc_wb_ready_pct[p] = 100;
+      slc_cmd_delay[p]    = 0;
+      clear_wb_monitor();
+      nexts[62] = 7;
+      start_move(nexts);
+      t0 = cycle;
+      while (wb_drains[p] == 0 && cycle - t0 < 3000) @(posedge core_clk);
+      slc_wb_hold[p] = 1;
+
+      // The pass ends about 255 cycles after the opening drain, so 320 leaves a margin.
+      cycles(320);
+      if (wb_count[p] != 0 || wb_drains[p] != 1)
+        fail($sformatf("walk, held port: slice %0d took %0d commands and %0d drains while held, expected only the opening drain",
+                       p, wb_count[p], wb_drains[p]));
+      slc_wb_hold[p] = 0;
+      released = cycle;
+      wait_move_done();
+      slc_wb_ready_pct[p] = ready_pct;
+      slc_cmd_delay[p]    = cmd_delay;
+
+      $display("walk: held port, %0d commands on slice %0d in cycles %0d to %0d, closing drain at %0d, released at %0d",
+               wb_count[p], p, wb_first[p], wb_last[p], wb_drain_cycle[p], released);
+      if (wb_count[p] != MOVING_LINES)
+        fail($sformatf("walk, held port: %0d commands on slice %0d, expected %0d", wb_count[p], p, MOVING_LINES));
+      if (wb_drains[p] != 2) fail($sformatf("walk, held port: %0d drain commands on slice %0d, expected 2", wb_drains[p], p));
+      if (wb_last[p] - wb_first[p] != MOVING_LINES - 1 || wb_drain_cycle[p] - wb_first[p] != MOVING_LINES)
+        fail($sformatf("walk, held port: slice %0d took %0d commands and the closing drain over %0d cycles, expected %0d in a row from the queue",
+                       p, MOVING_LINES, wb_drain_cycle[p] - wb_first[p] + 1, MOVING_LINES + 1));
+      if (wb_first[p] - released > 2)
+        fail($sformatf("walk, held port: first command reached slice %0d %0d cycles after the release, bound 2",
+                       p, wb_first[p] - released));
     end
     finish_test();
   endtask
