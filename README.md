@@ -29,7 +29,9 @@ check that made it. The RTL of record is that of commit 8fd9a68, which
 holds the six port repairs. Its function figures (snoop latency, walk,
 requests, mutants, coverage) come from the function sign-off runs of
 commit 681aed9 (RTL of 8fd9a68 and the bench with every test of the
-repairs), recorded in `runs/l2pc_port_defects.rst`. The partition's
+repairs), recorded in `runs/l2pc_port_defects.rst`. The function sign-off
+in CI of a clean clone of commit 0d083f7, whose bench adds the checks of
+`runs/mutants.rst` section 4, gave the same mutant and coverage figures. The partition's
 layout figures come from run `part_defects3` (that RTL, and the scripts of
 commit 15957f0) and its sign-off run, and the top's from run
 `top_defects3` (the same RTL and scripts, on the partition's final views)
@@ -194,6 +196,17 @@ Closed or changed in this pass (`runs/l2pc_port_defects.rst`):
   and b02e719 passed `.ci/run` with 14 of 14 checks, in 1,008 s, about 17
   minutes, 854 s, 842 s, 846 s and 845 s, beside the layouts and sign-off
   runs.
+- Checks for two faults that passed every run of the bench
+  (`runs/mutants.rst`, section 4). In the walk run, slice 6 holds its
+  command port through a pass of 22 commands, which with the closing drain
+  must then arrive in 23 consecutive cycles, so a write-back queue of 21
+  entries or fewer fails. In the ecc run, a snoop that hits only an
+  uncorrectable way in way 1 to 7 must be forwarded with that way. Each
+  check fails its run at both levels with its fault applied to a copy of
+  the RTL and passes on the RTL of record, which is unchanged.
+- Clean clones of commits 4102096 and 0d083f7 passed `.ci/run` with 14 of
+  14 checks, in 1,344 s and 1,342 s (22.4 minutes) on a new machine, the
+  first beside the runs of the new checks, over the aim of 20 minutes.
 - The partition's misses of run `part_eco_leaves1` (setup -94.8 ps and
   slew on one rerouted input net, hold -8.1 ps from two sibling clock
   leaves): the final stage's second round of repairs now runs to its end,
@@ -269,6 +282,13 @@ design:
   a one-cycle window, let the core side of the crossing act on a toggle of
   the fabric side before the fabric side has taken the new reset. A stress
   run of back-to-back resets with gaps of 0 to 40 cycles never hit it.
+- The walk run's held-port check passes a write-back queue of 22 or 23
+  entries, its count of 22 commands is set for the default depth of 24
+  (at a depth of 8 the RTL of record fails it), and its hold of 320
+  cycles leaves about 60 cycles over the pass. The ECC case holds one
+  uncorrectable way per set, so the choice among several and a listed
+  forward over an uncorrectable way are not tested
+  (`runs/mutants.rst`, section 4.1).
 - Undefined snoop codes at the partition's own `dn_snp_type` are tested
   only through the top.
 - The top's own logic came out at about 29,000 cells routed against the
