@@ -204,9 +204,10 @@ Closed or changed in this pass (`runs/l2pc_port_defects.rst`):
   uncorrectable way in way 1 to 7 must be forwarded with that way. Each
   check fails its run at both levels with its fault applied to a copy of
   the RTL and passes on the RTL of record, which is unchanged.
-- Clean clones of commits 4102096 and 0d083f7 passed `.ci/run` with 14 of
-  14 checks, in 1,344 s and 1,342 s (22.4 minutes) on a new machine, the
-  first beside the runs of the new checks, over the aim of 20 minutes.
+- Clean clones of commits 4102096, 0d083f7 and 5653d3d passed `.ci/run`
+  with 14 of 14 checks, in 1,344 s, 1,342 s and 1,383 s (22 to 23 minutes)
+  on a new machine, the first beside the runs of the new checks, over the
+  aim of 20 minutes.
 - The partition's misses of run `part_eco_leaves1` (setup -94.8 ps and
   slew on one rerouted input net, hold -8.1 ps from two sibling clock
   leaves): the final stage's second round of repairs now runs to its end,
